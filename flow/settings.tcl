@@ -1,0 +1,88 @@
+set design frer
+set build_root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/frer"}]
+
+set_thread_count 8
+
+# libraries
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set tech_lef $stdcell/lef/sg13g2_tech.lef
+set cell_lefs [concat $stdcell/lef/sg13g2_stdcell.lef [lmap master $macro_masters { string cat $sram/lef/$master.lef }]]
+set slow_libs [concat $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap master $macro_masters { string cat $sram/lib/${master}_slow_1p08V_125C.lib }]]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# floorplan: core of 5459 sites by 495 rows, 1.4:1
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_sites 5459
+set core_rows 495
+set core_margin_x 10.08
+set core_margin_y 11.34
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+# keep-out for the process monitor and fuse bank
+set keepout_size 250.0
+set keepout_x [expr {$core_width * 2.0 / 3.0 - $keepout_size / 2}]
+set keepout_y [expr {$core_height / 2 - $keepout_size / 2}]
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# regions, in core coordinates
+set lanes_width 1050.0
+set bank_gap_west 50.0
+set bank_gap_middle 57.0
+set macro_channel 60.0
+set macro_backs 10.0
+set macro_halo 10.0
+
+# routing
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 3.0
+
+# power grid
+set rail_width 0.44
+set strap5_width 2.2
+set strap5_pitch 75.6
+set strap5_offset 20.0
+set top1_width 4.0
+set top1_pitch 60.0
+set top1_offset 15.0
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# scan
+set scan_chains 16
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# placement
+set place_density 0.62
+set lanes_density_max 0.65
+set place_seed 1
+
+proc stage_dir {stage} {
+    set dir $::build_root/$stage
+    file mkdir $dir
+    return $dir
+}
+
+proc save_stage {stage} {
+    set dir [stage_dir $stage]
+    write_db $dir/$::design.odb
+    write_def $dir/$::design.def
+}
+
+proc load_stage {stage} {
+    foreach lib $::slow_libs { read_liberty $lib }
+    read_db $::build_root/$stage/$::design.odb
+}
