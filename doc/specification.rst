@@ -278,7 +278,8 @@ Ports
 
 The widths and meanings are in the interface chapter, section "Ports". Pins on
 the west and east edges are on Metal3 and pins on the north and south edges on
-Metal4. With 12 lanes the west edge carries 408 pins and the east edge 132.
+Metal2, at a 3 um pitch. With 12 lanes the west edge carries 408 pins, grouped
+by lane, and the east edge 132.
 
 Each interface has a share of its clock's period outside the block, which is
 its input or output delay. The shares are the requirement, and the table gives
@@ -350,42 +351,41 @@ the core area less the keep-out. With the first estimate of 1.7 mm2 of cells:
    * - keep-out
      - 0.0625 mm2
    * - core
-     - 4.918 mm2
-   * - height at 1.4:1, on the 3.78 um row grid
-     - 1874.88 um (496 rows)
-   * - width, on the 0.48 um site grid
-     - 2625.12 um
+     - 4.917 mm2, 2623.7 x 1874.1 um at 1.4:1
+   * - core on the row and site grid
+     - 495 rows of 3.78 um and 5459 sites of 0.48 um, 2620.32 x 1871.10 um
    * - utilization
-     - 59.9%
+     - 60.2%
 
 The outline is fixed from the first synthesis's cell area. Coordinates below
 are from the core's lower left corner.
 
 The keep-out is a 250 um square for the chip's process monitor and fuse bank.
 Its centre lies one third of the core width in from the east edge
-(x = 1750.1 um) at half height (y = 937.4 um), so it spans x 1625.1 to
-1875.1 um and y 812.4 to 1062.4 um. It holds no cells and no routing on
-Metal1 to Metal5. TopMetal1 supply straps cross it.
+(x = 1746.9 um) at half height (y = 935.6 um), so it spans x 1621.9 to
+1871.9 um and y 810.6 to 1060.6 um. It holds no cells and no routing on
+Metal1 to Metal5, so no standard-cell row or rail enters it. TopMetal1 supply
+straps cross it.
 
 The bank columns stand on the north edge (banks 0 and 1) and the south edge
 (banks 2 and 3), east of the lane region. Each column has three macros. The
 state macro faces the middle band. The passed and discarded macros face each
-other across one channel of 8 rows (30.24 um), which holds their capture
-registers, and the passed macro stands back to back with the state macro. On
-the north edge the discarded and state macros are placed R0 and the passed
-macro MX. The south columns are their mirror image. A column is therefore
-3 x 136.97 + 30.24 = 441.15 um high, and the middle band between the north
-and south columns is 992.58 um high (y 441.15 to 1433.73 um).
+other across a 60 um channel, which holds their capture registers,
+and the discarded macro stands back to back with the state macro, 10 um apart.
+On the north edge, from the edge inwards, the passed macro is placed R0, the
+discarded macro MX and the state macro R0. The south columns are their mirror
+image. A column is therefore 3 x 136.97 + 60 + 10 = 480.91 um high, and the
+middle band between the north and south columns is 909.28 um high
+(y 480.91 to 1390.19 um).
 
-The two columns of each edge take 2 x 702.83 = 1405.66 um of the 1575.12 um
-east of the lane region, which leaves 169.46 um for three gaps. Because no
-macro carries vertical routing (Metal1 to Metal4 are blocked and Metal5 runs
-east to west), the signals between each bank's channel and its compute stage
-in the middle band run north to south in these gaps, on Metal2 and Metal4 at
-a 0.48 um pitch. A bank moves about 170 such signals (read and write data of
-two macros, addresses and enables), split between the gaps on either side of
-its column. The middle gap serves two banks and is made twice as wide as the
-west gap, so every gap is loaded to about half of its tracks.
+The two columns of each edge take 2 x 702.83 = 1405.66 um of the 1570.32 um
+east of the lane region, which leaves 164.66 um for three gaps. No macro
+carries vertical routing, because Metal1 to Metal4 are blocked over it and
+Metal5 runs east to west. The signals between each bank's channel and its
+compute stage in the middle band (read and write data of two macros,
+addresses and enables, about 170 per bank) therefore run north to south in
+the gaps on either side of the column, on Metal2 and Metal4 at a 0.48 um
+pitch.
 
 .. list-table::
    :header-rows: 1
@@ -393,59 +393,52 @@ west gap, so every gap is loaded to about half of its tracks.
    * - Region
      - Place (um)
      - Content
-     - Density at placement
    * - lanes
      - x 0 to 1050, full height
-     - one horizontal slice per lane (about 156 um at 12 lanes), lane 0 at
-       the south, in the order of the west pins
-     - at most 65%
+     - one horizontal slice per lane, lane 0 at the south, in the order of the
+       west pins, at most 65% density at placement
    * - sequence generator
      - north-west corner, macro at x 0 to 419.95
      - the 256x16 macro (R0, pins facing its logic) and its logic, with the
        sequence pins on the north edge east of the macro
-     - set from the first synthesis
    * - CSR
      - south-west corner
      - AXI4-Lite slave and register file, next to the south pins
-     - set from the first synthesis
    * - west gap
-     - x 1050 to 1090
-     - vertical routes of banks 0 and 2, the clock trunk
-     - no cells
+     - x 1050 to 1100
+     - 208 vertical tracks for banks 0 and 2, and the clock trunk
    * - bank 0 and bank 2 columns
-     - x 1090 to 1792.83
-     - three 256x32 macros each, north and south
-     -
+     - x 1100 to 1802.83
+     - three 256x32 macros each
    * - middle gap
-     - x 1792.83 to 1872.83
-     - vertical routes of all four banks
-     - no cells
+     - x 1802.83 to 1859.83
+     - 236 vertical tracks shared by all four banks
    * - bank 1 and bank 3 columns
-     - x 1872.83 to 2575.66
-     - three 256x32 macros each, north and south
-     -
+     - x 1859.83 to 2562.66
+     - three 256x32 macros each
    * - east gap
-     - x 2575.66 to 2625.12
-     - vertical routes of banks 1 and 3
-     - no cells
+     - x 2562.66 to 2620.32
+     - 240 vertical tracks for banks 1 and 3
    * - middle band
-     - x 1050 to 2625.12, y 441.15 to 1433.73, less the keep-out
+     - x 1050 to 2620.32, y 480.91 to 1390.19, less the keep-out
      - the crossbar at its west end, each bank's compute stage under its state
        macro, the sweeps, the return network
-     - set from the first synthesis
    * - verdict
-     - east of the keep-out (x 1875.1 to 2625.12), between the compute stages
+     - east of the keep-out (x 1871.9 to 2620.32), between the compute stages
        of banks 1 and 3
      - reorder buffers and output registers, next to the verdict pins in the
        middle of the east edge
-     - set from the first synthesis
 
-The middle gap ends in the middle band just below and above the keep-out, so
-its routes turn east or west there. The clock pin is on the south edge in the
-west gap (x about 1070 um). From there a trunk of about 1180 um reaches a root
-near the core's centre (1312.6, 937.4 um). A pin at the middle gap would lie
-under the keep-out and need a detour, and any pin further west gives a longer
-trunk.
+The middle gap carries about 170 signals of the two banks on each edge in 236
+tracks, which makes it the fullest, and the first global route is expected
+to confirm it. It ends in the middle band just below and above the keep-out,
+so its routes turn east or west there. The densities of the other regions are
+set from the first synthesis.
+
+The clock pin is on the south edge in the west gap (x = 1075 um). From there a
+trunk of about 1170 um reaches a root near the core's centre (1310.2,
+935.6 um). A pin at the middle gap would lie under the keep-out and need a
+detour, and any pin further west gives a longer trunk.
 
 Macros are placed R0 or MX only, so their Metal4 supply pins stay upright and
 the Metal5 straps cross them.
@@ -455,30 +448,32 @@ Power grid
 
 The grid has these layers:
 
-* Metal1 rails along every row.
-* Metal5 horizontal straps, 3 um wide, a VDD and VSS pair every 100 um in the
-  standard-cell regions.
-* A Metal5 macro grid over each SRAM of 4 um straps: VDD in the 47 um next to
-  the signal edge (crossing the short VDD pins), VDD over the array (crossing
-  the VDDARRAY pins) and VSS in both bands.
-* TopMetal1 vertical straps, 5 um wide, a VDD and VSS pair every 100 um. These
+* Metal1 rails (0.44 um) along every row.
+* Metal5 horizontal straps, 1.6 um wide, a VDD and VSS pair every 75.6 um
+  (20 rows).
+* A Metal5 grid over each SRAM of 2 um straps, a VDD and VSS pair every 15 um,
+  joined to the macro's Metal4 supply pins. At that pitch at least three VDD
+  straps cross the short VDD pins next to the signal edge in either
+  orientation, and the others cross the VDDARRAY pins.
+* TopMetal1 vertical straps, 4 um wide, a VDD and VSS pair every 60 um. These
   are the block's supply pins.
 
 Stacked vias join the Metal1 rails and the Metal5 straps to every TopMetal1
-strap that crosses them. No Metal5 strap enters the keep-out. The chip feeds
-the TopMetal1 straps from its TopMetal2 straps, a VDD and VSS pair every
-100 um, and the IR-drop analysis is fed at those crossings.
+strap that crosses them. The chip feeds the TopMetal1 straps from its
+TopMetal2 straps, a VDD and VSS pair every 100 um, which gives each net one
+feed in every 60 x 100 um tile (about 820 feeds per net). The IR-drop analysis
+is fed at those crossings.
 
 The 12 SRAMs draw about 110 mW at full load, with each macro read and written
 once per cycle at 156.25 MHz (26.0 pJ per read and 33.4 pJ per write from the
 typical-corner Liberty, ``A_CLK`` and ``B_CLK`` internal power). The logic is
 estimated at about as much again, so the grid is designed for 0.3 W, or
 250 mA per rail at 1.2 V. These power figures rest on the typical SRAM model
-and are estimates. At that current a 100 x 100 um tile over a bank column
-draws under 1 mA per rail, and the drop along a TopMetal1 strap between two
-feeds is below 0.1 mV (0.021 ohm per square). The vias and the Metal5 runs to
-the macro pins dominate, and the estimate for the whole grid stays at a few
-mV, against the limit of 2% of the supply on each rail (24 mV at 1.2 V,
+and are estimates. At that current a feed carries about 0.3 mA on average,
+and the drop along a TopMetal1 strap between two feeds over a bank column at
+full load is below 0.1 mV (0.021 ohm per square). The vias and the Metal5
+runs to the macro pins dominate, and the estimate for the whole grid stays at
+a few mV, against the limit of 2% of the supply on each rail (24 mV at 1.2 V,
 21.6 mV at 1.08 V). The sign-off run measures the drop from the workload run's
 activity.
 
