@@ -1,0 +1,191 @@
+Integration notes
+=================
+
+The FRER unit is delivered as one hardened block, ``frer``, that sits between
+the port parsers on its west side and the queue manager on its east side. It
+runs on the chip's core clock, takes its CSR clock from that clock inside the
+block, and has one VDD and one VSS net. These notes give what the chip must
+provide at the block's boundary. The ports themselves are specified in the
+chapter "FRER unit interface", and the floorplan and budgets behind the
+figures below in the chapter "Design specification".
+
+Clocks and the CSR phase
+------------------------
+
+``clk`` is the only clock input. The AXI4-Lite master is clocked by the chip's
+CSR clock, which the chip's CSR clock divider makes from the same ``clk`` at
+half its rate. The block gates its own ``csr_clk`` from ``clk`` and must know
+which ``clk`` edges are the master's. The divider therefore drives
+``csr_phase`` high in the ``clk`` cycle that ends on a rising edge of the
+chip's CSR clock, and low in the other cycle. The block passes exactly those
+edges to ``csr_clk``, so its CSR edges are the master's edges, and every AXI
+transfer is timed as a synchronous path between the master and the block.
+
+``csr_phase`` must come from a register on ``clk`` in the divider, and it must
+keep toggling whenever ``csr_rst_n`` is high. The block registers it and
+enables its clock gate with the inverse of the registered value, so a
+``csr_phase`` that stops low lets every ``clk`` edge through to ``csr_clk``,
+and one that stops high lets none through. Neither is timed. To avoid
+an untimed CSR domain, the chip must start the divider before it releases
+``csr_rst_n``, and must assert ``csr_rst_n`` before it stops the divider. The
+core domain does not depend on ``csr_phase``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``csr_rst_n`` the CSR domain. Both are
+active low and asynchronous at the pins, and the block synchronizes them to
+its own clocks. Each reset must be held for its minimum length, given in the
+interface chapter, section "Resets". The length counts cycles in which ``clk``
+runs and ``csr_phase`` toggles, so at power-up both must be running before the
+count starts.
+
+The two resets are independent. They can be asserted together or alone, and
+released in either order. A reset of one domain alone has the effects that the
+interface chapter gives, and the other domain keeps running. After ``rst_n`` is
+released the block initializes its stream state, during which descriptors are
+accepted and their frames pass (interface chapter, section "Initialization").
+The queue manager must therefore not count on duplicate elimination until
+``STATUS.INIT_DONE`` is set.
+
+In scan test the tester holds ``test_mode`` and ``scan_en`` high and both
+reset pins high. In operation ``test_mode`` and ``scan_en`` are tied low.
+
+I/O timing
+----------
+
+Every signal port belongs to ``clk`` or to ``csr_clk``, and each interface has
+a share of its clock's period outside the block. The chip's logic and wires
+between its own register and the block's pin must fit in that share, at the
+slow corner with the chip's own uncertainty and derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Share outside
+     - A stepping (ns)
+     - B stepping (ns)
+   * - descriptor, in and out
+     - ``clk``
+     - 40.625%
+     - 2.600
+     - 2.500
+   * - verdict, out
+     - ``clk``
+     - 50.375%
+     - 3.224
+     - 3.100
+   * - sequence, in and out
+     - ``clk``
+     - 40.625%
+     - 2.600
+     - 2.500
+   * - ``tick`` and ``csr_phase``, in
+     - ``clk``
+     - 40.625%
+     - 2.600
+     - 2.500
+   * - AXI4-Lite and ``irq``, in and out
+     - ``csr_clk``
+     - 50.375%
+     - 6.448
+     - 6.200
+   * - scan, in and out (``shift``)
+     - ``clk`` at 25 MHz
+     - 25%
+     - 10.0
+     - 10.0
+
+The budgets count from the mean arrival of the clock at the block's registers,
+not from its ``clk`` pin. The chip's clock tree is therefore balanced against
+the block's insertion delay, and the Liberty views are written with that
+delay in their arcs. The minimum delay outside is 0 on every port, so the
+block meets hold on its inputs with no delay outside. The block was timed with every input driven by an
+``sg13g2_buf_4`` and every output loaded with 20 fF. A weaker driver or a
+larger load must be timed against the block's Liberty views.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+   * - west
+     - descriptors (``desc_*``), grouped by lane, lane 0 at the south
+   * - east
+     - verdicts (``verd_*``), grouped by lane in the middle of the edge, lane 0
+       at the south
+   * - north
+     - sequence interface (``seq_req_*``, ``seq_rsp_*``), east of the
+       north-west corner
+   * - south
+     - AXI4-Lite (``s_axi_*``), ``irq``, ``tick``, ``csr_phase``, ``clk``,
+       ``rst_n``, ``csr_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+West and east pins are on Metal3, and north and south pins on Metal2. Their
+exact places are in the LEF view. The order of the west and east pins follows
+the lanes, so lane ``i`` of the parsers should connect to lane ``i`` of the
+block and to lane ``i`` of the queue manager to keep the chip's wires short.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, 4 um wide, with a VDD and
+VSS pair every 60 um across the whole core. The chip feeds them from its
+TopMetal2 grid, with a VDD and VSS pair every 100 um across the block and
+TopVia2 arrays at every crossing of a TopMetal2 strap with a TopMetal1 strap
+of the same net. The block's IR-drop analysis is fed at those crossings, so a
+sparser TopMetal2 grid over the block must be analysed again.
+
+The block's static IR drop is at most 2% of the supply on each rail, measured
+from the crossings down to the cells and macros. That 2% is the block's share
+of the chip's budget. The drop in the chip's own grid, from the supply pads to
+the crossings, adds to it and needs its own share.
+
+Keep-out
+--------
+
+A 250 um square inside the block is left free for the chip's process monitor
+and fuse bank. Its centre lies one third of the core width in from the east
+edge of the core, at half its height. The block places no cells there and
+routes nothing on Metal1 to Metal5. Only the block's TopMetal1 supply straps
+cross it, at the places the LEF view shows, so the cells that the chip places
+there may use Metal1 to Metal5 and must stay clear of those straps on
+TopMetal1. The block's LEF view leaves the keep-out open on Metal1 to Metal5
+for that reason.
+
+Views and steppings
+-------------------
+
+The chip receives two steppings of the block. The A stepping runs at
+156.25 MHz and is the signed-off base database. The B stepping runs at
+162.5 MHz and is the same database after the timing ECO, which only resizes,
+buffers and moves cells, on at most 3% of the instances. The RTL, floorplan,
+pins, macros, power grid and clock tree are the same in both, so the LEF view
+is one file for both steppings, and every other view belongs to one stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the full layout with the SRAM macros merged in
+   * - LEF
+     - outline, pins, obstructions and the keep-out opening
+   * - Liberty
+     - timing views at the slow, typical and fast corners, in ``func``
+   * - netlist
+     - the final gate-level Verilog, scan chains included
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - the block's constraints in ``func`` and ``shift``
+
+The ECO is proved equivalent and signed off in every round, so the B
+stepping's netlist has the function and the scan chains of the A stepping.
