@@ -30,7 +30,8 @@ words back and sends the verdict east to ``frer_verdict``, which restores lane
 order and drives the verdict ports at the east edge. A sweep unit per bank
 (``frer_sweep``) ages the streams on ``tick``, runs the latent-error test and
 initializes the rows after a core reset. The sequence generator
-(``frer_seqgen``) serves the north edge. The CSR unit (``frer_csr``) holds the
+(``frer_seqgen``) serves the north edge, and writes zero to all of its 256 rows
+after every core reset, so every stream's first number is 0. The CSR unit (``frer_csr``) holds the
 AXI4-Lite slave on ``csr_clk`` and the register file on ``clk``, and reaches the
 banks and the generator through the same slots as descriptors.
 
@@ -137,8 +138,8 @@ from 53 um to the far edge. The wrappers tie the BIST inputs off and tie
 The timing figures that the clock plan rests on were read from the kit's
 Liberty models of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (libraries
 ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C`` and
-``..._fast_1p32V_m55C``, revision 1.0.0). Clock slew is the first index of
-each table and the data slew or load the second.
+``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``, revision 1.0.0). Clock
+slew is the first index of each table and the data slew or load the second.
 
 .. list-table::
    :header-rows: 1
@@ -173,24 +174,26 @@ each table and the data slew or load the second.
      - ``A_CLK``, ``min_pulse_width``
      - 0.40
 
-Port B has the same figures. The 256x16 macro reads in 5.07 to 5.39 ns at the
-slow corner and has the same address hold. The kit characterizes the SRAMs'
-fast corner at -55 C, while the standard cells and the sign-off fast corner are at
--40 C, so the fast figures are estimates until sign-off times them against the
-library that it loads.
+Port B has the same figures. The 256x16 macro reads in 5.07 to 5.39 ns over
+its whole slow-corner table and has the same address hold. Its pins and
+supplies are arranged as those of the 256x32. The kit characterizes the
+SRAMs' fast corner at -55 C, while the standard cells and the sign-off fast
+corner are at -40 C, so the fast figures are estimates until sign-off times
+them against the library that it loads.
 
 Without clock skew the read leaves about zero margin at 6.154 ns (see
 `Budgets`_). The clock pins of all 13 macros are therefore tapped about 1 ns
 ahead of the registers around them at the slow corner. The offset is set from
 both the read access and the input hold. It restores about 1 ns of read
 margin, and it covers most of the macros' input hold, because the early macro
-clock moves the hold check in the registers' favour. The
-tap is built into the base clock tree, because the ECO cannot change it. The
+clock moves the hold check in the registers' favour. The tap is built into the
+base clock tree, because the ECO cannot change it. The
 offset shrinks with the tree's delay at the fast corner, to about 0.47 ns (the
 ratio of ``sg13g2_buf_4`` delays between the fast and slow libraries, an
 estimate). The hold that the tap leaves open (inputs with slow slews at the
 slow corner, up to about 0.1 ns at the fast corner) is mended by hold repair on
-the roughly 700 macro inputs that the wrappers do not tie off.
+the macro inputs that the wrappers drive (enables, addresses and write data,
+about 630 in all).
 
 Clocks, resets and modes
 ------------------------
