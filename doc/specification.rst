@@ -433,8 +433,8 @@ pitch.
        middle of the east edge
 
 The middle gap carries about 170 signals of the two banks on each edge in 236
-tracks, which makes it the fullest, and the first global route is expected
-to confirm it. It ends in the middle band just below and above the keep-out,
+tracks, which makes it the fullest gap. The first global route will show
+whether it must be widened. It ends in the middle band just below and above the keep-out,
 so its routes turn east or west there. The densities of the other regions are
 set from the first synthesis.
 
@@ -455,9 +455,9 @@ The grid has these layers:
 * Metal5 horizontal straps, 1.6 um wide, a VDD and VSS pair every 75.6 um
   (20 rows).
 * A Metal5 grid over each SRAM of 2 um straps, a VDD and VSS pair every 15 um,
-  joined to the macro's Metal4 supply pins. At that pitch at least three VDD
-  straps cross the short VDD pins next to the signal edge in either
-  orientation, and the others cross the VDDARRAY pins.
+  joined to the macro's Metal4 supply pins. At that pitch, in either
+  orientation, three VDD straps cross the short VDD pins next to the signal
+  edge and at least five cross the VDDARRAY pins.
 * TopMetal1 vertical straps, 4 um wide, a VDD and VSS pair every 60 um. These
   are the block's supply pins.
 
