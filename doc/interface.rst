@@ -167,9 +167,9 @@ clock, which clocks the AXI4-Lite master. The chip's CSR clock divider drives
 clock and low in every other cycle, so ``csr_phase`` toggles every cycle. The
 unit registers ``csr_phase`` and opens the gate in the cycle after the one in
 which the registered phase was high, which is the cycle in which ``csr_phase``
-itself is high again. The first ``csr_clk`` edge after ``csr_phase`` starts
-toggling comes at the second rising ``clk`` edge at which ``csr_phase`` is
-sampled high. The AXI inputs are sampled, and the AXI outputs and ``irq``
+itself is high again. The gate passes the ``clk`` edge at the end of every cycle
+that follows a cycle in which ``csr_phase`` was low, so a ``csr_phase`` held low
+would let every edge through. The AXI inputs are sampled, and the AXI outputs and ``irq``
 change, only on rising edges of ``csr_clk``.
 
 ``csr_phase`` must toggle whenever either reset is released. It must not stop
