@@ -50,15 +50,11 @@ foreach inst [$block getInsts] {
         lappend sequence $inst
     } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
         if {![regexp {bank\[?(\d+)} $name -> bank]} { error "macro $name is in no bank" }
-        if {[regexp -nocase {state} $name]} {
-            set word state
-        } elseif {[regexp -nocase {pass} $name]} {
-            set word passed
-        } elseif {[regexp -nocase {disc} $name]} {
-            set word discarded
-        } else {
-            error "macro $name holds no known word"
+        set word ""
+        dict for {role pattern} $macro_words {
+            if {[regexp $pattern $name]} { set word $role }
         }
+        if {$word eq ""} { error "macro $name holds no known word" }
         if {[dict exists $words $bank $word]} { error "bank $bank has two $word macros" }
         dict set words $bank $word $inst
     }

@@ -29,6 +29,9 @@ set keepout_x [expr {$core_width * 2.0 / 3.0 - $keepout_size / 2}]
 set keepout_y [expr {$core_height / 2 - $keepout_size / 2}]
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
+# bank macros by word, as the wrappers are named in each bank
+set macro_words {state {[./]u_word0[./]} passed {[./]u_word1[./]} discarded {[./]u_word2[./]}}
+
 # regions, in core coordinates
 set lanes_width 1050.0
 set bank_gap_west 50.0
@@ -36,6 +39,7 @@ set bank_gap_middle 57.0
 set macro_channel 60.0
 set macro_backs 10.0
 set macro_halo 10.0
+set sram_grid_halo 2.0
 
 # routing
 set signal_layers Metal2-Metal5
@@ -47,9 +51,9 @@ set pin_pitch 3.0
 
 # power grid
 set rail_width 0.44
-set strap5_width 2.2
+set strap5_width 1.6
 set strap5_pitch 75.6
-set strap5_offset 20.0
+set strap5_offset 20.79
 set top1_width 4.0
 set top1_pitch 60.0
 set top1_offset 15.0

@@ -1,0 +1,7 @@
+source flow/settings.tcl
+load_stage place
+
+read_sdc constraints/func.sdc
+source $rc_script
+estimate_parasitics -placement
+source flow/timing.tcl

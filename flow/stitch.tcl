@@ -1,0 +1,96 @@
+# Chains are stitched by place after a first global placement. Each chain takes
+# a strip of the core, west to east, and runs north along the strip's west half
+# and back south along its east half, so that it starts and ends near its
+# ports on the south edge.
+
+set block [ord::get_db_block]
+set units {}
+set leaders {}
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    incr flop_count
+    set leader [odb::dbStringProperty_find $inst scan_leader]
+    set unit [list $inst]
+    if {$leader ne "NULL"} {
+        set unit [list [$block findInst [$leader getValue]] $inst]
+        lappend leaders [$leader getValue]
+    }
+    lassign [$inst getLocation] x y
+    lappend units [list $unit $x $y]
+}
+set units [lmap unit $units { expr {[[lindex $unit 0 0] getName] in $leaders && [llength [lindex $unit 0]] == 1 ? [continue] : $unit} }]
+
+# strips of equal length
+set by_x [lsort -integer -index 1 $units]
+set chains {}
+set next 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set share [expr {$flop_count * ($chain + 1) / $scan_chains - $flop_count * $chain / $scan_chains}]
+    set strip {}
+    set length 0
+    while {$length < $share && $next < [llength $by_x]} {
+        set unit [lindex $by_x $next]
+        lappend strip $unit
+        incr length [llength [lindex $unit 0]]
+        incr next
+    }
+    set middle [expr {([lindex $strip 0 1] + [lindex $strip end 1]) / 2}]
+    set north [lsort -integer -index 2 [lmap unit $strip { expr {[lindex $unit 1] < $middle ? $unit : [continue]} }]]
+    set south [lsort -integer -decreasing -index 2 [lmap unit $strip { expr {[lindex $unit 1] >= $middle ? $unit : [continue]} }]]
+    set order {}
+    foreach unit [concat $north $south] { lappend order {*}[lindex $unit 0] }
+    lappend chains $order
+}
+
+proc port_net {name} {
+    set term [$::block findBTerm $name]
+    if {$term eq "NULL"} { error "no port $name" }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# chains from scan_in to scan_out
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst [lindex $chains $chain] {
+        set input [$inst findITerm SCD]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+
+    # The RTL ties the scan outputs low until this step.
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old [$output getNet]
+    $output disconnect
+    if {$old ne "NULL"} {
+        set readers [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        foreach iterm [$old getITerms] {
+            if {![llength $readers] && [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                $iterm disconnect
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $output connect $previous
+    lappend lengths [llength [lindex $chains $chain]]
+}
+
+# ties left without loads
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+}
+
+puts "scan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $flop_count in all"
+if {[tcl::mathop::+ {*}$lengths] != $flop_count} { error "stitched [tcl::mathop::+ {*}$lengths] of $flop_count scan flops" }
