@@ -1,0 +1,91 @@
+include tools/tools.mk
+
+BUILD ?= build/frer
+TOP := frer
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/settings.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+STAGE_ENV = FLOW_BUILD=$(BUILD)
+
+.PHONY: all synth floorplan scan pdn place timing picture check check-negative early ci-flow model bench clean-flow
+.DELETE_ON_ERROR:
+
+all: place timing picture check
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v $(BUILD)/synth/units.rpt
+
+$(BUILD)/synth/$(TOP).v: $(RTL) design.json tools/synth.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	$(SYNTHESIZE) $(TOP) $@ $(@D)/reports constraints/func.sdc $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area|^worst|^total" $(@D)/synth.log
+
+$(BUILD)/synth/units.rpt: $(BUILD)/synth/$(TOP).v flow/units.tcl $(FLOW_COMMON)
+	$(STAGE_ENV) FLOW_NETLIST=$< $(LAYOUT) flow/units.tcl > $(@D)/units.log 2>&1 || { tail -20 $(@D)/units.log; exit 1; }
+	cat $@
+
+# layout stages, each from the checkpoint of the one before
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+pdn: $(BUILD)/pdn/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) FLOW_NETLIST=$< $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	grep "scan:" $(@D)/scan.log
+
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep "scan:" $(@D)/place.log
+	cat $(@D)/reports_6.4/summary.rpt
+
+# the placed design at the clock of the later timing ECO
+timing: $(BUILD)/place/reports_6.154/summary.rpt
+
+$(BUILD)/place/reports_6.154/summary.rpt: $(BUILD)/place/$(TOP).odb flow/report_timing.tcl flow/timing.tcl constraints/func.sdc
+	$(STAGE_ENV) CLK_PERIOD=6.154 $(LAYOUT) flow/report_timing.tcl > $(BUILD)/place/timing_6.154.log 2>&1 || { tail -20 $(BUILD)/place/timing_6.154.log; exit 1; }
+	cat $@
+
+picture: $(BUILD)/place/$(TOP).png
+
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# floorplan and scan targets on the placed design
+check: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# a placed design with a turned macro and a cell in the keep-out must fail
+check-negative: $(BUILD)/place/$(TOP).odb tests/cases/floorplan_faults.tcl scripts/check_floorplan.tcl
+	mkdir -p $(BUILD)/negative
+	CASE_DEF=$(BUILD)/place/$(TOP).def CASE_OUT=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/negative/case.log 2>&1
+	if CHECK_DEF=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/negative/check.log 2>&1; then \
+	    echo "check_floorplan passed a faulty layout"; exit 1; fi
+	grep -q "FAIL macro orientation" $(BUILD)/negative/check.log
+	grep -q "FAIL keep-out cells" $(BUILD)/negative/check.log
+	echo "check_floorplan failed on the faulty layout, as it must"
+
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/frer.toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
+
+ci-flow:
+	$(MAKE) synth place timing check check-negative early
+
+model:
+	$(MAKE) -C model model
+
+bench:
+	signoff run signoff/frer.toml --only lock,design,bench --out build/signoff/bench
+
+clean-flow:
+	rm -rf $(BUILD)
