@@ -1,0 +1,4 @@
+# command lines of the synthesis, layout, simulation and equivalence tools
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads 8 -no_splash -exit
