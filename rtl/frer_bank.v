@@ -270,7 +270,7 @@ module frer_bank #(
         .write                (new_write)
     );
 
-    // result register
+    // result register, verdict fields are 0 in a cycle without a verdict
     wire compute_descriptor = compute_valid & (compute_kind == KIND_DESCRIPTOR);
     wire compute_command    = compute_valid & (compute_kind[2] | compute_kind[1]);
 
@@ -295,12 +295,12 @@ module frer_bank #(
             cmd_done     <= compute_command;
             latent_event <= new_latent;
             vd_valid     <= compute_descriptor;
-            vd_lane      <= compute_info[14:11];
-            vd_tag       <= compute_info[10:6];
-            vd_discard   <= new_discard;
-            vd_reason    <= new_reason;
-            vd_port      <= compute_info[5:1];
-            vd_ttype     <= compute_info[0];
+            vd_lane      <= compute_info[14:11] & {4{compute_descriptor}};
+            vd_tag       <= compute_info[10:6] & {5{compute_descriptor}};
+            vd_discard   <= new_discard & compute_descriptor;
+            vd_reason    <= new_reason & {3{compute_descriptor}};
+            vd_port      <= compute_info[5:1] & {5{compute_descriptor}};
+            vd_ttype     <= compute_info[0] & compute_descriptor;
         end
     end
 

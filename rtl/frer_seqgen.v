@@ -162,24 +162,28 @@ module frer_seqgen (
     wire [15:0] written = seq_cmd_write ? seq_cmd_wdata : current;
     wire [15:0] next    = compute_cmd ? written : current + 16'd1;
 
-    // result register
+    // result register, the response is 0 in a cycle without one
+    wire response = compute_valid & ~compute_cmd;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            result_write  <= 1'b0;
-            delay1_write  <= 1'b0;
-            seq_rsp_valid <= 1'b0;
-            seq_cmd_done  <= 1'b0;
+            result_write   <= 1'b0;
+            delay1_write   <= 1'b0;
+            seq_rsp_valid  <= 1'b0;
+            seq_rsp_stream <= 8'd0;
+            seq_rsp_number <= 16'd0;
+            seq_cmd_done   <= 1'b0;
         end else begin
-            result_write  <= compute_valid;
-            delay1_write  <= result_write;
-            seq_rsp_valid <= compute_valid & ~compute_cmd;
-            seq_cmd_done  <= compute_valid & compute_cmd;
+            result_write   <= compute_valid;
+            delay1_write   <= result_write;
+            seq_rsp_valid  <= response;
+            seq_rsp_stream <= compute_stream & {8{response}};
+            seq_rsp_number <= current & {16{response}};
+            seq_cmd_done   <= compute_valid & compute_cmd;
         end
     end
 
     always @(posedge clk) begin
-        seq_rsp_stream <= compute_stream;
-        seq_rsp_number <= current;
         result_stream  <= compute_stream;
         result_number  <= next;
         delay1_stream  <= result_stream;
