@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit testbench of the bank or the sequence generator: run.sh bank|seqgen [rtl folder]
+# usage: run.sh bank|seqgen [rtl folder]
 set -e
 
 unit=$1
