@@ -213,7 +213,10 @@ captured at the start of ``t + 3``, and the number and its increment are
 registered at the end of ``t + 3`` with bypass from the three newer results,
 so the response is valid in ``t + 4`` and the write is sampled at the end of
 ``t + 4``. A CSR command takes the place of one request; ``seq_req_ready`` is
-registered and falls in the cycle that the command takes.
+registered and falls in the cycle that the command takes. After a core reset
+the generator writes 0 to its 256 rows on port B, one per cycle, and keeps
+``seq_req_ready`` low and ``seq_init_done`` low until the last write is
+sampled.
 
 Clocks and resets
 -----------------
@@ -242,15 +245,17 @@ Signals between units
 ``req_row[7:0]``; back: ``req_grant`` in the same cycle, and the operation
 register ``op_*``.
 
-``frer_csr`` to ``frer_bank``: ``cmd_valid`` (held until ``cmd_done``),
+``frer_csr`` to ``frer_bank``: ``cmd_valid`` (held until ``cmd_done`` and low in
+the cycle after it),
 ``cmd_op[1:0]`` (0 read, 1 clearing read, 2 stream reset), ``cmd_row[7:0]``;
 back: ``cmd_done`` (one cycle), ``cmd_rdata[95:0]`` (words 2, 1, 0 from the
-top), ``init_done``, ``sweep_busy``, ``latent_event`` and ``tick_overrun``
+top, valid with ``cmd_done``), ``init_done``, ``sweep_busy``, ``latent_event`` and ``tick_overrun``
 (one cycle each), and the verdict fields ``vd_valid`` and ``vd_reason`` for the
 per-reason counters. ``frer_csr`` gives every bank ``cfg_timeout[3:0]`` and
 ``cfg_latent_threshold[27:0]``.
 
-``frer_csr`` to ``frer_seqgen``: ``seq_cmd_valid`` (held until done),
+``frer_csr`` to ``frer_seqgen``: ``seq_cmd_valid`` (held until done and low in
+the cycle after it),
 ``seq_cmd_write``, ``seq_cmd_stream[7:0]``, ``seq_cmd_wdata[15:0]``; back:
 ``seq_cmd_done``, ``seq_cmd_rdata[15:0]``, ``seq_init_done``.
 
