@@ -48,9 +48,10 @@ module frer_lane (
     wire [31:0] queue_head = queue_flat[32*read_tag +: 32];
 
     // window fill, lowest free slot, one descriptor per cycle
-    reg  [3:0] window_valid;
-    reg  [5:0] order;
+    reg  [15:0] candidate;
+    reg  [5:0]  order;
 
+    wire [3:0] window_valid = candidate[3:0] | candidate[7:4] | candidate[11:8] | candidate[15:12];
     wire [3:0] free = ~window_valid;
     wire [3:0] fill_slot;
 
@@ -110,7 +111,6 @@ module frer_lane (
     assign older[14] = ~order[5];
     assign older[15] = 1'b0;
 
-    wire [15:0] candidate;
     wire [15:0] select;
 
     genvar bank;
@@ -120,8 +120,6 @@ module frer_lane (
         for (bank = 0; bank < 4; bank = bank + 1) begin : offer
             for (i = 0; i < 4; i = i + 1) begin : pick
                 wire [3:0] beaten;
-
-                assign candidate[4*bank+i] = window_valid[i] & (window_flat[37*i+22 +: 2] == bank);
 
                 for (j = 0; j < 4; j = j + 1) begin : rival
                     assign beaten[j] = candidate[4*bank+j] & older[4*j+i];
@@ -134,7 +132,7 @@ module frer_lane (
                                              | (window_flat[73:37] & {37{select[4*bank+1]}})
                                              | (window_flat[110:74] & {37{select[4*bank+2]}})
                                              | (window_flat[147:111] & {37{select[4*bank+3]}});
-            assign offer_valid[bank] = |select[4*bank +: 4];
+            assign offer_valid[bank] = |candidate[4*bank +: 4];
         end
     endgenerate
 
@@ -157,12 +155,23 @@ module frer_lane (
     assign order_next[4] = load_slot[3] | (order[4] & ~load_slot[1]);
     assign order_next[5] = load_slot[3] | (order[5] & ~load_slot[2]);
 
+    // candidate[4*bank+i] holds slot i valid for that bank as a register,
+    // which keeps the bank decode out of the grant loop
+    wire [3:0]  load_bank = 4'd1 << load_word[23:22];
+    wire [15:0] candidate_next;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : target
+            assign candidate_next[4*bank +: 4] = (candidate[4*bank +: 4] & ~leave) | (load_slot & {4{load_bank[bank]}});
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_valid <= 4'd0;
+            candidate <= 16'd0;
             order <= 6'd0;
         end else begin
-            window_valid <= (window_valid & ~leave) | load_slot;
+            candidate <= candidate_next;
             order <= order_next;
         end
     end

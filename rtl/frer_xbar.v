@@ -23,37 +23,40 @@ module frer_xbar #(
 
     genvar bank;
     genvar lane;
+    genvar other;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : arbiter
-            wire [LANES-1:0] request;
-            wire [LANES-1:0] request_after;
-            wire [LANES-1:0] below_after;
-            wire [LANES-1:0] below_all;
-            wire [LANES-1:0] pick_after;
-            wire [LANES-1:0] pick_all;
-            wire [LANES-1:0] pick;
-            wire [LANES-1:0] past_pick;
-            reg  [LANES-1:0] after_last;
+            wire [LANES-1:0]       request;
+            wire [LANES-1:0]       pick;
+            wire [LANES-1:0]       past_pick;
+            wire [LANES*LANES-1:0] ahead;
+            reg  [LANES-1:0]       after_last;
 
-            // round robin from the lane after the one granted last
             for (lane = 0; lane < LANES; lane = lane + 1) begin : offer
                 assign request[lane] = lane_offer_valid[4*lane+bank];
             end
 
-            assign request_after = request & after_last;
-            assign below_after[0] = 1'b0;
-            assign below_all[0] = 1'b0;
+            // round robin from the lane after the one granted last, as a
+            // precedence matrix so that offers meet only one gate level of it
+            for (lane = 0; lane < LANES; lane = lane + 1) begin : order
+                for (other = 0; other < LANES; other = other + 1) begin : rival
+                    if (other < lane) begin : lower
+                        assign ahead[LANES*lane+other] = after_last[other] | ~after_last[lane];
+                    end else if (other > lane) begin : higher
+                        assign ahead[LANES*lane+other] = after_last[other] & ~after_last[lane];
+                    end else begin : self
+                        assign ahead[LANES*lane+other] = 1'b0;
+                    end
+                end
+
+                assign pick[lane] = request[lane] & ~|(request & ahead[LANES*lane +: LANES]);
+            end
+
             assign past_pick[0] = 1'b0;
 
             for (lane = 1; lane < LANES; lane = lane + 1) begin : prefix
-                assign below_after[lane] = |request_after[lane-1:0];
-                assign below_all[lane] = |request[lane-1:0];
                 assign past_pick[lane] = |pick[lane-1:0];
             end
-
-            assign pick_after = request_after & ~below_after;
-            assign pick_all = request & ~below_all;
-            assign pick = (|request_after) ? pick_after : pick_all;
 
             // urgent bank request first, then lanes, then the bank
             wire urgent = bank_req_valid[bank] & bank_req_urgent[bank];
