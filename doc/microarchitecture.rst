@@ -102,12 +102,15 @@ Lane
 The queue holds 32 descriptors in clock-gated registers, one clock gate per
 entry, written at the entry that the arrival tag selects. The tag counts
 accepted descriptors modulo 32. The outstanding count rises with each accepted
-descriptor and falls with each release from the verdict unit, and
+descriptor and falls with each ``slot_release`` from the verdict unit, and
 ``desc_ready`` is a register that is 1 while the count after this cycle is
 below 32. The issue window holds the four oldest descriptors that have not
 issued, each with its tag, and takes at most one descriptor from the queue per
 cycle, in arrival order. When the queue is empty and the window has room, an
-accepted descriptor goes straight into the window. For each bank ``b`` the lane
+accepted descriptor goes straight into the window. Room means a slot that is
+free at the start of the cycle, so a slot that a grant frees takes its next
+descriptor one cycle later, and no grant reaches the window's load logic. For
+each bank ``b`` the lane
 offers the oldest window entry whose handle bits [1:0] equal ``b``
 (``offer_valid[b]``, ``offer_data[37*b +: 37]`` = {tag, descriptor}). A grant
 from the crossbar in the same cycle removes that entry at the end of the
@@ -129,6 +132,13 @@ the bank's operation register at the end of the cycle (cycle ``t + 1``). A
 bank's own requests (CSR commands always urgent, sweep visits urgent after 256
 cycles of waiting) are therefore settled before any lane in the grant cycle,
 and a granted operation never waits after its grant.
+
+A descriptor operation takes kind 0, the row, sequence number, port and tag
+type of its descriptor, and the lane and tag of its offer. A bank request takes
+its own kind and row, and its other fields are 0. The path from the lanes'
+window registers through the arbiter back into the window spans the width of
+the lane region twice in one cycle, so the offers and the round-robin
+precedence come straight from registers.
 
 Bank pipeline
 -------------
@@ -202,7 +212,9 @@ the oldest verdict, either the head slot or an arriving verdict whose tag is
 the head, is loaded into the lane's output registers, and the others go to
 their slots. Up to four verdicts of one lane can arrive in one cycle, in four
 different slots. Each verdict that leaves returns one credit to its lane
-through a register (``release``).
+through a register (``slot_release``). Every slot has its own clock gate,
+enabled only when a verdict is written to it, and ``scan_en`` opens the gates
+as it does in the lanes.
 
 Sequence generator
 ------------------
@@ -259,4 +271,5 @@ the cycle after it),
 ``seq_cmd_write``, ``seq_cmd_stream[7:0]``, ``seq_cmd_wdata[15:0]``; back:
 ``seq_cmd_done``, ``seq_cmd_rdata[15:0]``, ``seq_init_done``.
 
-``frer_verdict`` to ``frer_lane``: ``release`` (one per lane per cycle).
+``frer_verdict`` to ``frer_lane``: ``slot_release`` (one per lane per cycle).
+The name avoids ``release``, which is a Verilog keyword.
