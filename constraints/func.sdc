@@ -58,8 +58,11 @@ set_output_delay {*}$outside -min 0.0 $axi_out
 
 # resets
 # Both resets are asserted asynchronously and released through synchronizers on
-# their own clock. The bound keeps the chip's reset tree within the share of the
-# period that the other inputs leave, and hold has no meaning on an asynchronous input.
+# their own clock. They carry the budget of the other inputs, the bound replaces
+# the setup check with the whole period from the chip's reset tree, and hold has
+# no meaning on an asynchronous input.
 set resets [get_ports {rst_n csr_rst_n}]
-set_max_delay [expr {(1 - 0.40625) * $clk_period}] -ignore_clock_latency -from $resets
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.40625 * $clk_period}] $resets
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $resets
+set_max_delay $clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -41,8 +41,10 @@ set_output_delay {*}$outside -min 0.0 $other_out
 
 # resets
 # The tester holds both resets inactive while shifting. They stay asynchronous
-# inputs, bounded within the share of the period that the other inputs leave, and
-# hold has no meaning on them.
+# inputs with the budget of the other inputs, bounded by the whole period in
+# place of the setup check, and hold has no meaning on them.
 set resets [get_ports {rst_n csr_rst_n}]
-set_max_delay [expr {(1 - 0.25) * $clk_period}] -ignore_clock_latency -from $resets
+set_input_delay {*}$outside -max [expr {0.25 * $clk_period}] $resets
+set_input_delay {*}$outside -min 0.0 $resets
+set_max_delay $clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
