@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     if {$master eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
         lappend sequence $inst
     } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
-        if {![regexp {bank\[?(\d+)} $name -> bank]} { error "macro $name is in no bank" }
+        if {![regexp {bank\\?\[?(\d+)} $name -> bank]} { error "macro $name is in no bank" }
         set word ""
         dict for {role pattern} $macro_words {
             if {[regexp $pattern $name]} { set word $role }

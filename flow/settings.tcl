@@ -12,12 +12,12 @@ set cell_lefs [concat $stdcell/lef/sg13g2_stdcell.lef [lmap master $macro_master
 set slow_libs [concat $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap master $macro_masters { string cat $sram/lib/${master}_slow_1p08V_125C.lib }]]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# floorplan: core of 5459 sites by 495 rows, 1.4:1
+# floorplan: 60% of the core less the keep-out after the scan swap, 1.4:1
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_sites 5459
-set core_rows 495
+set core_sites 5843
+set core_rows 530
 set core_margin_x 10.08
 set core_margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
@@ -33,9 +33,11 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_words {state {[./]u_word0[./]} passed {[./]u_word1[./]} discarded {[./]u_word2[./]}}
 
 # regions, in core coordinates
-set lanes_width 1050.0
 set bank_gap_west 50.0
 set bank_gap_middle 57.0
+set bank_gap_east 57.66
+set macro_width 702.83
+set lanes_width [expr {$core_width - 2 * $macro_width - $bank_gap_west - $bank_gap_middle - $bank_gap_east}]
 set macro_channel 60.0
 set macro_backs 10.0
 set macro_halo 10.0

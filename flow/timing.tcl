@@ -28,7 +28,8 @@ set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 set groups [dict create \
     recovery_loop [list -from [cells_of *bank*result_words*] -to [cells_of *bank*result_words*]] \
     sram_read [list -from $macros] \
-    crossbar [list -from [cells_of *lane*] -through [get_cells -quiet *xbar*] -to [cells_of *lane*]] \
+    grant_loop [list -from [cells_of *lane*window*] -to [cells_of *lane*window*]] \
+    crossbar [list -from [cells_of *lane*window*] -to [cells_of u_xbar*]] \
     inputs [list -from [all_inputs]] \
     outputs [list -to [all_outputs]] \
 ]
