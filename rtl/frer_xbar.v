@@ -36,8 +36,9 @@ module frer_xbar #(
                 assign request[lane] = lane_offer_valid[4*lane+bank];
             end
 
-            // round robin from the lane after the one granted last, as a
-            // precedence matrix so that offers meet only one gate level of it
+            // round robin from the lane after the one granted last. The
+            // precedence matrix depends on registers alone, so an offer that
+            // arrives late in the cycle passes one AND-OR level to its grant.
             for (lane = 0; lane < LANES; lane = lane + 1) begin : order
                 for (other = 0; other < LANES; other = other + 1) begin : rival
                     if (other < lane) begin : lower
