@@ -16,7 +16,7 @@ module frer_verdict #(
     output reg [3*LANES-1:0] verd_reason,
     output reg [5*LANES-1:0] verd_port,
     output reg [LANES-1:0]   verd_tag,
-    output reg [LANES-1:0]   slot_release
+    output [LANES-1:0]       slot_release
 );
 
     // bank results, {discard, reason, port, ttype}
@@ -99,7 +99,6 @@ module frer_verdict #(
                     verd_reason[3*lane +: 3] <= 3'd0;
                     verd_port[5*lane +: 5] <= 5'd0;
                     verd_tag[lane] <= 1'b0;
-                    slot_release[lane] <= 1'b0;
                 end else begin
                     head <= head + {4'd0, leave};
                     slot_valid <= (slot_valid | write) & ~head_select;
@@ -108,10 +107,11 @@ module frer_verdict #(
                     verd_reason[3*lane +: 3] <= out_word[8:6];
                     verd_port[5*lane +: 5] <= out_word[5:1];
                     verd_tag[lane] <= out_word[0];
-                    slot_release[lane] <= leave;
                 end
             end
         end
     endgenerate
+
+    assign slot_release = verd_valid;
 
 endmodule
