@@ -62,6 +62,8 @@ module frer_verdict #(
                 assign hit[1] = arrive[1] & tag_match[32+slot];
                 assign hit[2] = arrive[2] & tag_match[64+slot];
                 assign hit[3] = arrive[3] & tag_match[96+slot];
+                // at most one bank hits a slot, since a lane never has two
+                // outstanding descriptors with one tag
                 assign from = {hit[3] | hit[2], hit[3] | hit[1]};
                 assign head_select[slot] = (head == slot);
                 assign write[slot] = |hit & ~head_select[slot];
