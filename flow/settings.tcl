@@ -7,10 +7,11 @@ set_thread_count 8
 set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
-set tech_lef $stdcell/lef/sg13g2_tech.lef
-set cell_lefs [concat $stdcell/lef/sg13g2_stdcell.lef [lmap master $macro_masters { string cat $sram/lef/$master.lef }]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [concat $platform/lef/sg13g2_stdcell.lef [lmap master $macro_masters { string cat $sram/lef/$master.lef }]]
 set slow_libs [concat $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap master $macro_masters { string cat $sram/lib/${master}_slow_1p08V_125C.lib }]]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script $platform/setRC.tcl
 
 # floorplan: 60% of the core less the keep-out after the scan swap, 1.4:1
 set site CoreSite
