@@ -89,3 +89,6 @@ bench:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# equivalence, scan shift and four-state checks
+-include tools/verify.mk
