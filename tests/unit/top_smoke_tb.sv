@@ -121,6 +121,26 @@ module top_smoke_tb;
         .scan_out(scan_out)
     );
 
+    // no core port accepts in reset or in the three cycles after it
+    integer open_edges = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_edges = 0;
+        end else if (open_edges < 4) begin
+            open_edges = open_edges + 1;
+        end
+        if (open_edges < 4 && (desc_ready != '0 || seq_req_ready)) begin
+            fail("core port ready in reset or within three cycles of the release");
+        end
+    end
+
+    always @(negedge clk) begin
+        if (!rst_n && (verd_valid != '0 || seq_rsp_valid)) begin
+            fail("core output valid in reset");
+        end
+    end
+
     // recovery model of every stream
 
     reg  [15:0] m_expected [0:1023];
