@@ -32,7 +32,7 @@
   "model": "model/frer_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_updates_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
