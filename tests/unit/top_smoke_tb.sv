@@ -190,12 +190,12 @@ module top_smoke_tb;
             end else if (distance == 16'd0) begin
                 reason = 3'd6;
             end else if (distance >= 16'hFFF1) begin
-                shift = 16'd0 - distance;
-                if (m_history[handle][shift]) begin
+                shift = 16'(16'd0 - distance);
+                if (((m_history[handle] >> shift) & 16'd1) != 16'd0) begin
                     reason = 3'd7;
                 end else begin
                     reason = 3'd2;
-                    m_history[handle][shift] = 1'b1;
+                    m_history[handle] = m_history[handle] | (16'd1 << shift);
                 end
             end else begin
                 reason = 3'd3;
