@@ -43,7 +43,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/chains.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	grep "scan:" $(@D)/place.log

@@ -58,11 +58,14 @@ proc port_net {name} {
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
+    set previous_name "scan_in\[$chain\]"
     foreach inst [lindex $chains $chain] {
         set input [$inst findITerm SCD]
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $previous
+        odb::dbStringProperty_create $inst scan_previous $previous_name
         set previous [[$inst findITerm Q] getNet]
+        set previous_name [$inst getName]
     }
 
     # The RTL ties the scan outputs low until this step.
@@ -79,6 +82,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
     $output connect $previous
+    odb::dbStringProperty_create $output scan_previous $previous_name
     lappend lengths [llength [lindex $chains $chain]]
 }
 
