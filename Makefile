@@ -33,6 +33,7 @@ place: $(BUILD)/place/$(TOP).odb
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) FLOW_NETLIST=$< $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	grep "outline:" $(@D)/floorplan.log
 
 $(BUILD)/scan/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)

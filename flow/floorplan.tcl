@@ -6,11 +6,36 @@ foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
 
+# core from the cell area after the scan swap and the macros
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_swap [$master getName]]} { set master [$db findMaster [dict get $scan_swap [$master getName]]] }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $start_utilization + $keepout_size * $keepout_size}]
+set width [expr {sqrt($core_area * $aspect_ratio)}]
+file mkdir [file dirname $outline_file]
+set outline [open $outline_file w]
+puts $outline [format "set synth_cell_area %.1f" $cell_area]
+puts $outline [format "set core_sites %d" [expr {round($width / $site_width)}]]
+puts $outline [format "set core_rows %d" [expr {round($width / $aspect_ratio / $row_height)}]]
+close $outline
+source flow/settings.tcl
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %d sites by %d rows" $cell_area $macro_area $core_sites $core_rows]
+
 # outline
 initialize_floorplan -site $site -sites $core_sites -rows $core_rows -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
-set block [ord::get_db_block]
 set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {$core_y + $core_height}]

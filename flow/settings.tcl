@@ -17,10 +17,19 @@ set rc_script $platform/setRC.tcl
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_sites 5843
-set core_rows 530
+set start_utilization 0.60
+set aspect_ratio 1.4
 set core_margin_x 10.08
 set core_margin_y 11.34
+
+# The floorplan stage sizes the core from the synthesized netlist and writes
+# the outline here, so that the core follows the cell count. Until then the
+# outline is empty.
+set outline_file $build_root/floorplan/outline.tcl
+set synth_cell_area 0.0
+set core_sites 0
+set core_rows 0
+if {[file exists $outline_file]} { source $outline_file }
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

@@ -26,8 +26,8 @@ proc box_of {box} { list [microns [$box xMin]] [microns [$box yMin]] [microns [$
 # outline
 set core [box_of [$block getCoreArea]]
 lassign $core core_x core_y core_right core_top
-verdict [expr {abs($core_right - $core_x - $core_width) < 0.01 && abs($core_top - $core_y - $core_height) < 0.01}] \
-    outline [format "core %.2f x %.2f um" [expr {$core_right - $core_x}] [expr {$core_top - $core_y}]]
+verdict [expr {$core_sites > 0 && abs($core_right - $core_x - $core_width) < 0.01 && abs($core_top - $core_y - $core_height) < 0.01}] \
+    outline [format "core %.2f x %.2f um, %d sites by %d rows derived" [expr {$core_right - $core_x}] [expr {$core_top - $core_y}] $core_sites $core_rows]
 
 # keep-out
 set keepout [list [expr {$core_x + $keepout_x}] [expr {$core_y + $keepout_y}] \
@@ -104,6 +104,10 @@ dict for {name region} $regions {
     set limit [expr {$name eq "lanes" ? $lanes_density_max : 1.0}]
     verdict [expr {$density <= $limit}] "density $name" [format "%.1f%% of the free area, limit %.0f%%" [expr {100 * $density}] [expr {100 * $limit}]]
 }
+set start [expr {($synth_cell_area + $macro_area) / $free_area}]
+verdict [expr {abs($start - $start_utilization) < 0.005 && abs(($core_right - $core_x) / ($core_top - $core_y) - $aspect_ratio) < 0.01}] "core size" \
+    [format "%.1f%% at the start (%.0f um2 of synthesized cells after the scan swap), aspect %.3f" [expr {100 * $start}] $synth_cell_area \
+    [expr {($core_right - $core_x) / ($core_top - $core_y)}]]
 puts [format "INFO utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
     [expr {100 * ($cell_area + $macro_area) / $free_area}] $cell_area $macro_area $free_area]
 
