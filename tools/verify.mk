@@ -32,9 +32,10 @@ RESET_X_NETLIST ?=
 
 .PHONY: verify verify-negative verify-netlists eqcheck eqcheck-negative scan-shift scan-shift-negative reset-x reset-x-negative
 
-verify: eqcheck scan-shift reset-x
-
-verify-negative: eqcheck-negative scan-shift-negative reset-x-negative
+# every check runs, and any failure fails the target
+verify verify-negative:
+	@status=0; for check in $(if $(filter verify,$@),eqcheck scan-shift reset-x,eqcheck-negative scan-shift-negative reset-x-negative); do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # netlists of the layout, with and without the scan outputs
 # The database is read as it stands: these rules never start the flow.
@@ -56,14 +57,15 @@ $(EQ)/in/stages/hints.lec: $(RTL) design.json tools/synth.tcl tools/eqcheck/synt
 	rm -rf $(EQ)/in/stages
 	mkdir -p $(VERIFY)/synth $(EQ)/in
 	$(VERIFY_SYNTHESIZE) $(EQ_REAL)/in/stages $(VERIFY_THREADS) $(TOP) $(VERIFY)/synth/$(TOP).v $(VERIFY)/synth/reports \
-	    constraints/func.sdc $(RTL) > $(VERIFY)/synth/synth.log 2>&1 || { tail -20 $(VERIFY)/synth/synth.log; exit 1; }
+	    constraints/func.sdc $(RTL) > $(VERIFY)/synth/synth.log 2>&1 \
+	    || { tail -20 $(VERIFY)/synth/synth.log; echo "equivalence: FAIL, synthesis with stages stopped"; exit 1; }
 	@cmp -s $(VERIFY)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v \
 	    || echo "note: the flow's netlist differs from this synthesis, so the stages may guide the proof less"
 
 $(EQ)/in/ref.v: $(RTL) design.json
 	mkdir -p $(EQ)/in
 	$(REFERENCE) --findings $(EQ)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL) > $(EQ)/ref.log 2>&1 \
-	    || { tail -20 $(EQ)/ref.log; exit 1; }
+	    || { tail -20 $(EQ)/ref.log; echo "equivalence: FAIL, no reference written"; exit 1; }
 
 $(EQ)/job.yaml: tools/eqcheck/frer.yaml
 	mkdir -p $(@D)
