@@ -121,6 +121,26 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Rows stop at the keep-out, so that no rail or filler cell enters it.
+set keepout_box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+lassign $keepout_box kx1 ky1 kx2 ky2
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ky1 || [$box yMin] >= $ky2 || [$box xMax] <= $kx1 || [$box xMin] >= $kx2} continue
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($kx1 - $x) / $pitch}]
+    if {$west > 0} { odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $pitch }
+    set start [expr {$x + (($kx2 - $x + $pitch - 1) / $pitch) * $pitch}]
+    set east [expr {($end - $start) / $pitch}]
+    if {$east > 0} { odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east $pitch }
+}
+
 # pins
 proc place_row {ports edge start pitch} {
     set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]

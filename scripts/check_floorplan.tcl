@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $inside] == 0}] "keep-out cells" "[llength $inside] instances inside [lrange $inside 0 4]"
 
+set rows {}
+foreach row [$block getRows] {
+    if {[overlap [box_of [$row getBBox]] $keepout] > 0} { lappend rows [$row getName] }
+}
+verdict [expr {[llength $rows] == 0}] "keep-out rows" "[llength $rows] rows enter it [lrange $rows 0 4]"
+
 set covered {}
 foreach obstruction [$block getObstructions] {
     set layer [[[$obstruction getBBox] getTechLayer] getName]
@@ -76,6 +82,30 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] ni {R0 MX}} { lappend bad "[$inst getName] [$inst getOrient]" }
     if {[overlap $box $core] < [overlap $box $box] - 1.0} { lappend bad "[$inst getName] outside the core" }
 }
+# the block's TopMetal1 straps of both supplies cross every macro
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            lappend straps [$net getName] [box_of $box]
+        }
+    }
+}
+set bare {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [box_of [$inst getBBox]]
+    set crossing {}
+    foreach {net strap} $straps {
+        if {[overlap $strap $box] > 0} { dict incr crossing $net }
+    }
+    if {[dict size $crossing] < 2} { lappend bare [$inst getName] }
+}
+verdict [expr {[llength $straps] > 0 && [llength $bare] == 0}] "straps over macros" \
+    "[expr {[llength $straps] / 2}] TopMetal1 straps, [llength $bare] macros not crossed by both supplies [lrange $bare 0 2]"
+
 verdict [expr {[llength $bad] == 0}] "macro orientation" "[expr {[llength $bad] ? [join $bad {, }] : {all R0 or MX inside the core}}]"
 
 # density by region
