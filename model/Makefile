@@ -11,11 +11,11 @@ model: recovery pipeline
 test:
 	cd $(MODEL_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider test_frer_model.py
 
-# name, source, sed edits, expected failure message or empty for a clean run
+# name, source, sed edits, expected failure message or empty for a clean run, checker options
 define check
 	mkdir -p $(BUILD)
 	sed $(3) $(MODEL_DIR)/$(2).m > $(BUILD)/$(1).m
-	rumur --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	rumur --threads $(THREADS) $(5) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	gcc -O2 -mcx16 -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 	cd $(BUILD) && { time timeout 300 ./$(1); } > $(1).log 2>&1; echo $$? > $(1).status
 	@if [ -z "$(4)" ]; then \
@@ -35,5 +35,6 @@ recovery:
 	$(call check,recovery_restart_anywhere,recovery,-e 's/RESTART_ANYWHERE: false/RESTART_ANYWHERE: true/',first copy discarded)
 
 pipeline:
-	$(call check,pipeline,pipeline,-e '',)
-	$(call check,pipeline_bypass3,pipeline,-e 's/BYPASS_DEPTH: 4/BYPASS_DEPTH: 3/',stale row value)
+	$(call check,pipeline,pipeline,-e '',,--deadlock-detection stuck)
+	$(call check,pipeline_bypass3,pipeline,-e 's/BYPASS_DEPTH: 4/BYPASS_DEPTH: 3/',stale row value,--deadlock-detection stuck)
+	$(call check,pipeline_patience6,pipeline,-e 's/PATIENCE: 12/PATIENCE: 6/',no verdict for PATIENCE cycles,--deadlock-detection stuck)

@@ -1,4 +1,5 @@
 import random
+from pathlib import Path
 
 import pytest
 
@@ -523,3 +524,33 @@ def test_commands_wait_for_initialization():
     assert unit.csr_read(STREAM_WORD0) == (0, OKAY)
     assert unit.finish_init(banks=[]) == [OKAY]
     assert unit.csr_read(STREAM_WORD0)[0] == 51 << 16
+
+
+# model counterexamples kept as testbench cases
+
+CASES = sorted(Path(__file__).resolve().parent.parent.glob("tests/cases/model_*.txt"))
+TICK_INTERVAL = 66000
+
+
+def test_model_cases_exist():
+    assert len(CASES) >= 4
+
+
+@pytest.mark.parametrize("path", CASES, ids=lambda path: path.name)
+def test_model_case_verdicts(path):
+    unit = ready_unit(lanes=2)
+    last = 0
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        cycle, lane, handle, seq, expected = line.split()
+        cycle, lane, handle, seq = int(cycle), int(lane), int(handle, 0), int(seq)
+        assert cycle >= last
+        for _ in range(cycle // TICK_INTERVAL - last // TICK_INTERVAL):
+            unit.tick()
+            unit.sweep()
+        last = cycle
+        assert unit.accept(lane, descriptor(handle, seq))
+        verdict = unit.grant(lane)
+        unit.verdicts(lane)
+        assert ("discard" if verdict.discard else "pass") == expected, line
