@@ -80,6 +80,8 @@ module frer_csr (
     reg  [13:0] ar_addr;
     reg  [1:0]  state;
     reg         refuse;
+    reg         write_in_reset;
+    reg         read_in_reset;
     reg         req;
     reg         req_write;
     reg  [4:0]  req_index;
@@ -171,6 +173,26 @@ module frer_csr (
         end
     end
 
+    // An access of which any part was taken while the core domain was in
+    // reset is refused, even when the core is back by the time it launches.
+    always @(posedge csr_clk) begin
+        if (!csr_rst_sync_n) begin
+            write_in_reset <= 1'b0;
+            read_in_reset <= 1'b0;
+        end else begin
+            if (b_take) begin
+                write_in_reset <= 1'b0;
+            end else if (~rst_sync_n & (aw_full | w_full | aw_take | w_take)) begin
+                write_in_reset <= 1'b1;
+            end
+            if (r_take) begin
+                read_in_reset <= 1'b0;
+            end else if (~rst_sync_n & (ar_full | ar_take)) begin
+                read_in_reset <= 1'b1;
+            end
+        end
+    end
+
     // access sequencing
     // An access is selected one cycle before req can rise. A handshake that
     // the logic takes after csr_rst_n falls therefore reaches req no earlier
@@ -190,7 +212,7 @@ module frer_csr (
                     end
                 end
                 ST_LAUNCH: begin
-                    if (refuse | ~rst_sync_n) begin
+                    if (refuse | ~rst_sync_n | (req_write ? write_in_reset : read_in_reset)) begin
                         state <= ST_RESPOND;
                         resp_error <= 1'b1;
                         bvalid_held <= req_write;

@@ -384,6 +384,7 @@ module csr_tb;
     reg          s_irq;
     reg          csr_abort = 1'b0;
     realtime     response_time;
+    realtime     first_take_time;
 
     // outputs change only on master edges, so the value half a clk cycle
     // ahead is the value at the edge
@@ -435,6 +436,9 @@ module csr_tb;
                     awvalid = 1'b0;
                     wvalid = 1'b0;
                     return;
+                end
+                if (!aw_done && !w_done && ((awvalid && s_awready) || (wvalid && s_wready))) begin
+                    first_take_time = $realtime;
                 end
                 if (awvalid && s_awready) begin
                     aw_done = 1'b1;
@@ -508,6 +512,7 @@ module csr_tb;
                     return;
                 end
                 if (arvalid && s_arready) begin
+                    first_take_time = $realtime;
                     arvalid = 1'b0;
                     araddr = 16'($urandom);
                     break;
@@ -1011,7 +1016,8 @@ module csr_tb;
                 fail("command in core reset not refused");
             end
             rst_n = 1'b1;
-            // a command right after the release waits for initialization
+            // a command just after the core leaves reset waits for initialization
+            wait_clk(2);
             stream_command(10'h2C5, 2'd0);
             check_all();
             checks = checks + 1;
@@ -1037,7 +1043,8 @@ module csr_tb;
     endtask
 
     // An access is started, and one reset or both are asserted for their
-    // minimum length at every clk cycle of it.
+    // minimum length at every clk cycle around it, from eight cycles before
+    // its first handshake.
     task automatic reset_sweep(input integer kind, input integer access);
         reg [31:0] old_value;
         reg [31:0] new_value;
@@ -1045,28 +1052,38 @@ module csr_tb;
         reg [1:0] resp;
         reg completed;
         reg [9:0] handle;
+        reg taken_in_reset;
         integer count_before;
         realtime core_fall;
+        realtime core_rise;
         begin
-            for (int offset = 0; offset < 16; offset++) begin
+            for (int offset = -8; offset < 16; offset++) begin
                 old_value = {4'd0, m_threshold};
                 new_value = {4'd0, 28'($urandom)};
                 handle = 10'($urandom);
                 count_before = bank_commands[handle[1:0]];
-                slow_commands = (offset % 2 == 1);
+                slow_commands = (offset % 2 != 0);
                 core_fall = 0;
+                core_rise = 0;
                 completed = 1'b0;
+                first_take_time = 0;
+                data = 32'd0;
                 fork
                     begin
+                        if (offset < 0) begin
+                            wait_clk(-offset);
+                        end
                         case (access)
-                            0: axi_write(16'h0008, new_value, 4'hF, offset % 3, (offset / 3) % 3, 0, resp, completed);
-                            1: axi_write(16'h0040, {18'd0, 2'd1, 2'd0, handle}, 4'hF, 0, offset % 2, 0, resp, completed);
-                            default: axi_read(16'h0008, offset % 2, 0, data, resp, completed);
+                            0: axi_write(16'h0008, new_value, 4'hF, (offset + 8) % 3, ((offset + 8) / 3) % 3, 0, resp, completed);
+                            1: axi_write(16'h0040, {18'd0, 2'd1, 2'd0, handle}, 4'hF, 0, (offset + 8) % 2, 0, resp, completed);
+                            default: axi_read(16'h0008, (offset + 8) % 2, 0, data, resp, completed);
                         endcase
                     end
                     begin
                         mtick;
-                        wait_clk(offset);
+                        if (offset > 0) begin
+                            wait_clk(offset);
+                        end
                         if (kind != 1) begin
                             csr_abort = 1'b1;
                             csr_rst_n = 1'b0;
@@ -1082,20 +1099,33 @@ module csr_tb;
                         end
                         csr_rst_n = 1'b1;
                         rst_n = 1'b1;
+                        core_rise = $realtime;
                     end
                 join
                 csr_abort = 1'b0;
                 slow_commands = 1'b0;
 
-                // a core reset refuses what it finds under way
+                // The CSR domain sees each edge of rst_n two clk edges late.
+                // An access answered after the fall and taken before the
+                // release has ended is refused, and one taken later is served.
                 if (kind != 0) begin
+                    taken_in_reset = first_take_time < core_rise + 2 * PERIOD;
+                    model_core_reset();
                     if (completed && response_time > core_fall + 4.5 * PERIOD) begin
                         checks = checks + 1;
-                        if (resp !== 2'b10 || (access == 2 && data !== 32'd0)) begin
+                        if (taken_in_reset && (resp !== 2'b10 || data !== 32'd0)) begin
                             fail($sformatf("access at offset %0d answered after a core reset without SLVERR", offset));
                         end
+                        if (!taken_in_reset && resp !== 2'b00) begin
+                            fail($sformatf("access at offset %0d taken after a core reset refused", offset));
+                        end
+                        if (!taken_in_reset && access == 0) begin
+                            m_threshold = new_value[27:0];
+                        end
+                        if (!taken_in_reset && access == 2 && data !== 32'h10) begin
+                            fail($sformatf("read at offset %0d after a core reset gave 0x%08x", offset, data));
+                        end
                     end
-                    model_core_reset();
                     wait_init();
                 end
 
