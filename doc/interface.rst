@@ -569,10 +569,12 @@ for the core domain, and ``s_axi_awready``, ``s_axi_wready`` and
 A core reset alone drops every descriptor, verdict and sequence request that
 is in flight, clears every register of the map, and starts initialization
 when it ends. The CSR domain keeps running. An access under way completes with
-SLVERR. The CSR domain sees the core reset through its synchronous path, so a
-response that becomes valid at or before the second rising ``clk`` edge after
-``rst_n`` falls can still be OKAY, for an access that was completed before the
-reset took effect.
+SLVERR. The CSR domain sees each edge of ``rst_n`` at the second rising
+``clk`` edge after it, through the synchronous reset path. A response that
+becomes valid at or before the second rising edge after ``rst_n`` falls can
+therefore still be OKAY, for an access that was completed before the reset
+took effect. An access of which any part is taken at or before the second
+rising edge after ``rst_n`` rises completes with SLVERR.
 
 A CSR reset alone leaves forwarding, the sequence generator and every register
 of the map unchanged. An AXI access under way is abandoned without a response.
