@@ -54,22 +54,23 @@ EQ := $(VERIFY)/eq
 EQ_REAL := $(VERIFY_REAL)/eq
 
 $(EQ)/in/stages/hints.lec: $(RTL) design.json tools/synth.tcl tools/eqcheck/synth_stages.tcl constraints/func.sdc
-	rm -rf $(EQ)/in/stages
-	mkdir -p $(VERIFY)/synth $(EQ)/in
-	$(VERIFY_SYNTHESIZE) $(EQ_REAL)/in/stages $(VERIFY_THREADS) $(TOP) $(VERIFY)/synth/$(TOP).v $(VERIFY)/synth/reports \
+	@rm -rf $(EQ)/in/stages
+	@mkdir -p $(VERIFY)/synth $(EQ)/in
+	@echo "equivalence: synthesis with stages"
+	@$(VERIFY_SYNTHESIZE) $(EQ_REAL)/in/stages $(VERIFY_THREADS) $(TOP) $(VERIFY)/synth/$(TOP).v $(VERIFY)/synth/reports \
 	    constraints/func.sdc $(RTL) > $(VERIFY)/synth/synth.log 2>&1 \
 	    || { tail -20 $(VERIFY)/synth/synth.log; echo "equivalence: FAIL, synthesis with stages stopped"; exit 1; }
 	@cmp -s $(VERIFY)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v \
 	    || echo "note: the flow's netlist differs from this synthesis, so the stages may guide the proof less"
 
 $(EQ)/in/ref.v: $(RTL) design.json
-	mkdir -p $(EQ)/in
-	$(REFERENCE) --findings $(EQ)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL) > $(EQ)/ref.log 2>&1 \
+	@mkdir -p $(EQ)/in
+	@$(REFERENCE) --findings $(EQ)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL) > $(EQ)/ref.log 2>&1 \
 	    || { tail -20 $(EQ)/ref.log; echo "equivalence: FAIL, no reference written"; exit 1; }
 
 $(EQ)/job.yaml: tools/eqcheck/frer.yaml
-	mkdir -p $(@D)
-	sed "s|@KIT@|$(KIT)|g" $< > $@
+	@mkdir -p $(@D)
+	@sed "s|@KIT@|$(KIT)|g" $< > $@
 
 # $(1) is the job's folder; the line says PASS only on exit 0
 define run_equivalence
@@ -82,17 +83,17 @@ define run_equivalence
 endef
 
 eqcheck: verify-netlists $(EQ)/in/stages/hints.lec $(EQ)/in/ref.v $(EQ)/job.yaml
-	cp $(NETLIST_DIR)/$(TOP)_no_scan.v $(EQ)/in/$(TOP).v
+	@cp $(NETLIST_DIR)/$(TOP)_no_scan.v $(EQ)/in/$(TOP).v
 	$(call run_equivalence,$(EQ_REAL))
 
 # one NAND made a NOR must fail with exit 1, not equivalent
 eqcheck-negative: verify-netlists $(EQ)/in/stages/hints.lec $(EQ)/in/ref.v $(EQ)/job.yaml
-	rm -rf $(VERIFY)/eq_gate
-	mkdir -p $(VERIFY)/eq_gate/in
-	cp -rl $(EQ)/in/stages $(VERIFY)/eq_gate/in/
-	cp $(EQ)/in/ref.v $(EQ)/in/ref.v.boxes $(EQ)/job.yaml $(VERIFY)/eq_gate/in/
-	mv $(VERIFY)/eq_gate/in/job.yaml $(VERIFY)/eq_gate/
-	python3 tests/cases/gate_swap.py $(NETLIST_DIR)/$(TOP)_no_scan.v $(VERIFY)/eq_gate/in/$(TOP).v
+	@rm -rf $(VERIFY)/eq_gate
+	@mkdir -p $(VERIFY)/eq_gate/in
+	@cp -rl $(EQ)/in/stages $(VERIFY)/eq_gate/in/
+	@cp $(EQ)/in/ref.v $(EQ)/in/ref.v.boxes $(VERIFY)/eq_gate/in/
+	@cp $(EQ)/job.yaml $(VERIFY)/eq_gate/
+	@python3 tests/cases/gate_swap.py $(NETLIST_DIR)/$(TOP)_no_scan.v $(VERIFY)/eq_gate/in/$(TOP).v
 	@cd $(VERIFY_REAL)/eq_gate && mkdir -p out && $(EQUIVALENCE) --config job.yaml > out/run.log 2>&1; code=$$?; \
 	    grep -h "Verdict" out/run.log | tail -1 | cut -c1-200; \
 	    if [ $$code -ne 1 ]; then echo "equivalence: FAIL, exit $$code on the changed gate where 1 is due"; exit 1; fi; \
