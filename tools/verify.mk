@@ -1,4 +1,4 @@
-# equivalence, scan shift and four-state runs, each on 4 pinned threads
+# equivalence, scan shift and four-state checks, each on 4 pinned threads
 
 VERIFY := build/verify
 VERIFY_REAL := $(shell readlink -f build)/verify
@@ -112,7 +112,7 @@ scan-shift-negative: verify-netlists
 	    python3 tests/cases/scan_faults.py $(NETLIST_DIR)/$(TOP).v $(VERIFY)/scan_cases/$$fault.v $$fault || exit 1; \
 	    if SCAN_SIM="$(SCAN_SIM)" python3 scripts/scan_shift.py $(VERIFY)/scan_cases/$$fault.v \
 	        --out $(VERIFY)/scan_cases/$$fault --models $(CELL_MODELS); then \
-	        echo "scan shift passed the $$fault fault"; exit 1; fi; \
+	        echo "scan shift: FAIL, the $$fault fault passed"; exit 1; fi; \
 	done
 	@echo "scan shift: failed on both faults, as it must"
 
@@ -129,5 +129,5 @@ reset-x-negative:
 	@python3 tests/cases/reset_drop.py rtl $(VERIFY)/reset_case/rtl
 	@if RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) \
 	    $(patsubst rtl/%,$(VERIFY)/reset_case/rtl/%,$(RTL)) --out $(VERIFY)/reset_case; then \
-	    echo "reset x passed the RTL without the reset"; exit 1; fi
+	    echo "reset x: FAIL, the RTL without the reset passed"; exit 1; fi
 	@echo "reset x: failed on the RTL without the reset, as it must"

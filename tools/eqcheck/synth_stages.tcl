@@ -1,8 +1,8 @@
-# the flow's synthesis script as it stands, with the inner stages kept for
-# eqcheck and the thread count of the verification runs
 lassign $argv stages_dir threads
 set argv [lrange $argv 2 end]
 
+# The flow's script runs unchanged, so that its netlist is the flow's. Only
+# synthesize gains -stages for eqcheck, and the thread count is capped.
 rename synthesize flow_synthesize
 proc synthesize {args} {
     flow_synthesize -stages $::stages_dir {*}$args
