@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -40,14 +41,19 @@ def main():
         log = os.path.join(args.out, "sim.log")
         with open(log, "w") as handle:
             try:
-                result = subprocess.run(command + [file_list], stdout=handle, stderr=subprocess.STDOUT,
-                                        timeout=args.timeout)
+                process = subprocess.Popen(command + [file_list], stdout=handle, stderr=subprocess.STDOUT,
+                                           start_new_session=True)
+                process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 raise CheckError(f"the simulator ran past {args.timeout} s")
+            except OSError as error:
+                raise CheckError(f"the simulator did not start: {error}")
         text = open(log).read()
         summary = re.search(r"^reset x: (\d+) cycles, (\d+) unknown output bits, unknown at power-up (\d)", text, re.M)
-        if result.returncode != 0 or summary is None:
-            raise CheckError(f"the simulator ended with code {result.returncode} and no summary, see {log}")
+        if process.returncode != 0 or summary is None:
+            raise CheckError(f"the simulator ended with code {process.returncode} and no summary, see {log}")
         cycles, unknown, power_up = (int(value) for value in summary.groups())
         if not power_up:
             raise CheckError("the control outputs were known before reset, so the run did not start unknown")

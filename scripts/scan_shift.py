@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -176,13 +177,18 @@ def main():
         run = command + [file_list, f"+vectors={vector_file}", f"+cycles={len(lines)}"]
         with open(log, "w") as handle:
             try:
-                result = subprocess.run(run, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+                process = subprocess.Popen(run, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+                process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 raise CheckError(f"the simulator ran past {args.timeout} s")
+            except OSError as error:
+                raise CheckError(f"the simulator did not start: {error}")
         text = open(log).read()
         summary = re.search(r"^scan shift: (\d+) cycles, (\d+) mismatches", text, re.M)
-        if result.returncode != 0 or summary is None:
-            raise CheckError(f"the simulator ended with code {result.returncode} and no summary, see {log}")
+        if process.returncode != 0 or summary is None:
+            raise CheckError(f"the simulator ended with code {process.returncode} and no summary, see {log}")
         cycles, mismatches = int(summary.group(1)), int(summary.group(2))
         if cycles != len(lines):
             raise CheckError(f"the bench ran {cycles} of {len(lines)} cycles")
