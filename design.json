@@ -28,7 +28,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +parity=1", "+test=latency +parity=1",
                  "+test=case +case=tests/cases/recovery.txt", "+test=csr", "+test=csr +parity=1", "+test=seqgen",
-                 "+test=resets", "+test=resets +parity=1", "+test=transfer +parity=1"]
+                 "+test=resets", "+test=resets +parity=1", "+test=reset_transfer +parity=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/frer_model.py",

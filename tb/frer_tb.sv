@@ -240,7 +240,16 @@ module frer_tb;
   int pair_copies[int];
   int pair_passes[int];
   int pair_count[STREAMS];
+  int pair_run[STREAMS];
   bit [15:0] pair_last[STREAMS];
+
+  // sweep visits under load, seen as the take-any that follows a timeout
+  bit visit_pending[STREAMS];
+  int visit_index[STREAMS];
+  int visits_seen = 0;
+  int visit_last_cycle = 0;
+  bit pair_visited[STREAMS];
+  bit [15:0] pair_visit_number[STREAMS];
 
   int reason_seen[8];
   int retired = 0;
@@ -299,6 +308,10 @@ module frer_tb;
     read_discarded[handle] = 28'd0;
     restart_epoch[handle] = restart_epoch[handle] + 1;
     pair_count[handle] = 0;
+    pair_run[handle] = 0;
+    visit_pending[handle] = 1'b0;
+    visit_index[handle] = -1;
+    pair_visited[handle] = 1'b0;
     state_log[handle[9:0]].delete();
   endfunction
 
@@ -381,6 +394,16 @@ module frer_tb;
     return 3;
   endfunction
 
+  function automatic void model_visit(int handle);
+    if (model_age[handle] != 4'd0) begin
+      model_age[handle] = model_age[handle] - 4'd1;
+      if (model_age[handle] == 4'd0) begin
+        model_a[handle] = 1'b1;
+        model_h[handle] = 15'd0;
+      end
+    end
+  endfunction
+
   // timeout and latent-error visit of every row, applied when the unit is idle
   function automatic void sweep_model;
     bit [27:0] passed;
@@ -441,6 +464,13 @@ module frer_tb;
 
     case (stream_kind[handle])
       KIND_EXACT: begin
+        if (visit_pending[handle] && reason == 4 && !model_a[handle]) begin
+          visit_pending[handle] = 1'b0;
+          visit_index[handle] = state_log[handle[9:0]].size();
+          visits_seen++;
+          visit_last_cycle = cycle;
+          model_visit(handle);
+        end
         expected = model_update(handle, number);
         if (expected != reason)
           fail($sformatf("lane %0d stream %0d seq %0d: reason %0d, the recovery rules give %0d", lane, handle, number,
@@ -464,12 +494,21 @@ module frer_tb;
         end
         pair_copies[key] = pair_copies[key] + 1;
         if (!discard) begin
+          if (reason == 4 && visit_pending[handle] && pair_count[handle] != 0) begin
+            visit_pending[handle] = 1'b0;
+            pair_visited[handle] = 1'b1;
+            pair_visit_number[handle] = number;
+            visits_seen++;
+            visit_last_cycle = cycle;
+          end
           pair_passes[key] = pair_passes[key] + 1;
-          if (pair_passes[key] > 1)
+          // a timeout between the two copies restarts the window, so the lagging lane's copies pass again
+          if (pair_passes[key] > 1 && !(pair_visited[handle] && 16'(number - pair_visit_number[handle]) < 16'd16))
             fail($sformatf("paired stream %0d seq %0d passed twice", handle, number));
-          if (!(reason == 0 || (reason == 4 && pair_count[handle] == 0)))
+          if (!(reason == 0 || (reason == 4 && (pair_count[handle] == 0 || (pair_visited[handle] && pair_visit_number[handle] == number)))))
             fail($sformatf("paired stream %0d seq %0d passed with reason %0d", handle, number, reason));
           pair_count[handle] = pair_count[handle] + 1;
+          pair_run[handle] = reason == 4 ? 1 : pair_run[handle] + 1;
           pair_last[handle] = number;
         end
         if (pair_copies[key] == 2 && pair_passes[key] == 0)
@@ -979,7 +1018,7 @@ module frer_tb;
       if (pair_count[handle] == 0)
         expected0 = WORD0_INITIAL;
       else
-        expected0 = {pair_last[handle] + 16'd1, 1'b0, 15'((32'd1 << (pair_count[handle] > 16 ? 15 : pair_count[handle] - 1)) - 1)};
+        expected0 = {pair_last[handle] + 16'd1, 1'b0, 15'((32'd1 << (pair_run[handle] > 16 ? 15 : pair_run[handle] - 1)) - 1)};
     end else
       expected0 = model_word0(handle);
     if (stream_kind[handle] != KIND_UNIQUE && word0 !== expected0)
@@ -1337,6 +1376,8 @@ module frer_tb;
     wait_initialized();
     csr_write(REG_THRESHOLD, 32'h0fff_ffff);
     csr_write(REG_IRQ_ENABLE, 32'd3);
+    if (!uniform)
+      csr_write(REG_CONFIG, 32'd1);
     traffic_mode = uniform ? 1 : 0;
     if (uniform)
       for (int handle = 0; handle < STREAMS; handle++)
@@ -1365,6 +1406,8 @@ module frer_tb;
       fork
         begin
           wait_until_cycle(window_start + 200);
+          foreach (handles[position])
+            visit_pending[handles[position]] = 1'b1;
           pulse_tick();
           wait_until_cycle(window_start + 1200);
           pulse_tick();
@@ -1395,6 +1438,8 @@ module frer_tb;
 
     if (!uniform) begin
       $display("clearing reads during the window: %0d", clearing_reads);
+      $display("timeouts seen under load: %0d, the last %0d cycles after the first tick", visits_seen,
+               visit_last_cycle - window_start - 200);
       model_overruns = 1;
       model_irq_status[1] = 1'b1;
       wait_sweep_done(70000);
@@ -1406,12 +1451,18 @@ module frer_tb;
         if (index > state_log[handle[9:0]].size())
           fail($sformatf("stream %0d: clearing read counts %0d updates, only %0d verdicts seen", handle, index,
                          state_log[handle[9:0]].size()));
-        else if (snapshot_word[snapshot] !== (index == 0 ? WORD0_INITIAL : state_log[handle[9:0]][index - 1]))
+        else if (snapshot_word[snapshot] !== (index == 0 ? WORD0_INITIAL : state_log[handle[9:0]][index - 1]) &&
+                 !(index == visit_index[handle] && snapshot_word[snapshot] === {state_log[handle[9:0]][index - 1][31:16], 16'h8000}))
           fail($sformatf("stream %0d: clearing read after %0d updates gives word 0 %h, the model has %h", handle, index,
                          snapshot_word[snapshot], index == 0 ? WORD0_INITIAL : state_log[handle[9:0]][index - 1]));
       end
+      // every row in use is visited in the first 18 x 256 cycles of a sweep under full load
       foreach (handles[position])
-        check_stream(handles[position], 0);
+        if (visit_pending[handles[position]])
+          fail($sformatf("stream %0d: no timeout from the sweep during %0d cycles of full load", handles[position],
+                         window_end - window_start - 200));
+      foreach (handles[position])
+        check_stream(handles[position], 1);
       check_registers();
       check_irq(1);
       csr_write(REG_IRQ_STATUS, 32'd2);
@@ -1998,7 +2049,7 @@ module frer_tb;
       "csr": run_csr();
       "seqgen": run_seqgen();
       "resets": run_resets();
-      "transfer": run_transfer();
+      "reset_transfer": run_transfer();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     traffic_on = 0;
