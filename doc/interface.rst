@@ -339,6 +339,14 @@ A frame is therefore discarded only when its sequence number has passed since
 the window last restarted, so a first copy is never discarded. A stale
 duplicate that arrives after a restart can pass.
 
+The unit cannot tell a talker that restarts its numbering close below its last
+number from late copies. A restart is therefore safe only when the talker's
+new numbers stay out of the window of numbers that passed before it: the
+restart lands 16 or more below the newest passed number (counting the frames
+lost in a row and the reordering of the paths on top), or the talker waits
+for the stream's timeout, with no frame in flight, before it restarts. A
+restart from 3 to 0 without a timeout discards the new frames 0 to 3.
+
 Every verdict increments the per-reason counter of its reason.
 
 Updates of one stream take effect in the order in which the bank grants them.
@@ -402,7 +410,9 @@ Register map
 All registers are 32 bits wide and lie in the core domain. Address bits
 [1:0] are ignored. An access to an address that is not listed completes with
 SLVERR, reads return 0, and nothing changes. Writes to read-only registers
-are ignored and complete with OKAY. Read-write registers honour ``WSTRB``.
+are ignored and complete with OKAY. Read-write registers honour ``WSTRB``,
+and so does the clearing of ``IRQ_STATUS``. Bits that no field names read 0,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1

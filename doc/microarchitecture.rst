@@ -130,7 +130,8 @@ The grant goes back to the lane (``lane_grant``) or to the bank
 (``bank_req_grant``) in the same cycle, and the chosen operation is loaded into
 the bank's operation register at the end of the cycle (cycle ``t + 1``). A
 bank's own requests (CSR commands always urgent, sweep visits urgent after 256
-cycles of waiting) are therefore settled before any lane in the grant cycle,
+cycles of waiting; within the bank a CSR command goes ahead of a sweep visit, so a
+stream of commands can delay the sweep) are therefore settled before any lane in the grant cycle,
 and a granted operation never waits after its grant.
 
 A descriptor operation takes kind 0, the row, sequence number, port and tag
