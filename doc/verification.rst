@@ -21,7 +21,9 @@ loses them, which the register and clearing-read checks see.
 Inputs change a quarter of a cycle after the rising edge and outputs are
 sampled three quarters into the cycle, so a transfer is counted at the edge
 that ends the sampled cycle. The bench draws its random numbers from its own
-generator, so every simulator sees the same traffic.
+generator, so every simulator sees the same traffic. Both resets are asserted
+from time 0 and released after 10 cycles, and outputs are judged only once the reset has acted,
+so the runs also hold from the random start states of the gate-level runs.
 
 Descriptors wait in a source queue per lane and are offered with ``desc_valid``
 held until accepted. Bits [5:1] and [0] of each descriptor carry a per-lane

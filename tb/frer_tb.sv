@@ -883,7 +883,7 @@ module frer_tb;
     case (address & 16'hfffc)
       REG_CONFIG: model_config = ((model_config & ~mask) | (data & mask)) & 32'h0000_000f;
       REG_THRESHOLD: model_threshold = ((model_threshold & ~mask) | (data & mask)) & 32'h0fff_ffff;
-      REG_IRQ_STATUS: model_irq_status = model_irq_status & ~data[1:0];
+      REG_IRQ_STATUS: model_irq_status = model_irq_status & ~(data[1:0] & mask[1:0]);
       REG_IRQ_ENABLE: model_irq_enable = ((model_irq_enable & ~mask) | (data & mask)) & 32'h0000_0003;
       REG_SEQ_DATA: model_seq_data = ((model_seq_data & ~mask) | (data & mask)) & 32'h0000_ffff;
       default: ;
@@ -924,25 +924,27 @@ module frer_tb;
       fail($sformatf("read of %h: SLVERR with data %h", address, data));
   endtask
 
-  // right after a core reset the core domain can still be in reset, so SLVERR with 0 is allowed beside the value
-  task automatic csr_read_either(input bit [15:0] address, input bit [31:0] expected);
+  // a read taken at or before the second clk edge after rst_n rises is refused, a later one is answered
+  task automatic csr_read_after_core_reset(input bit [15:0] address, input bit [31:0] expected);
     bit [1:0] response;
     bit [1:0] unused_response;
     bit [31:0] data;
     bit abandoned;
+    bit early;
     axi_transfer(0, 16'd0, 32'd0, 4'd0, 1, address, 0, 0, 0, unused_response, response, data, abandoned);
+    early = access_taken_cycle <= core_release_cycle + 1;
     if (abandoned)
       fail($sformatf("read of %h abandoned", address));
-    else if (!(response === OKAY && data === expected) && !(response === SLVERR && data === 32'd0))
-      fail($sformatf("read of %h: response %0d data %h, expected OKAY with %h or SLVERR with 0", address, response, data,
-                     expected));
+    else if (early ? (response !== SLVERR || data !== 32'd0) : (response !== OKAY || data !== expected))
+      fail($sformatf("read of %h taken at the end of cycle %0d, rst_n high from cycle %0d: response %0d data %h",
+                     address, access_taken_cycle, core_release_cycle, response, data));
   endtask
 
-  task automatic csr_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask = 32'hffff_ffff);
+  task automatic csr_expect(input bit [15:0] address, input bit [31:0] expected);
     bit [31:0] data;
     csr_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
   endtask
 
   function automatic bit [31:0] register_expected(bit [15:0] address);
@@ -959,24 +961,12 @@ module frer_tb;
     endcase
   endfunction
 
-  function automatic bit [31:0] register_mask(bit [15:0] address);
-    case (address & 16'hfffc)
-      REG_CONFIG: return 32'h0000_000f;
-      REG_THRESHOLD: return 32'h0fff_ffff;
-      REG_IRQ_STATUS: return 32'h0000_0003;
-      REG_IRQ_ENABLE: return 32'h0000_0003;
-      REG_STATUS: return 32'h0000_0003;
-      REG_SEQ_DATA: return 32'h0000_ffff;
-      default: return 32'hffff_ffff;
-    endcase
-  endfunction
-
   task automatic check_registers;
     bit [15:0] list[8];
     list = '{REG_ID, REG_CONFIG, REG_THRESHOLD, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_LATENT_EVENTS, REG_TICK_OVERRUNS,
              REG_SEQ_DATA};
     foreach (list[index])
-      csr_expect(list[index], register_expected(list[index]), register_mask(list[index]));
+      csr_expect(list[index], register_expected(list[index]));
   endtask
 
   task automatic check_reason_counts;
@@ -1607,10 +1597,10 @@ module frer_tb;
     power_on();
 
     // reset values early in initialization, where a tick is an overrun
-    csr_expect(REG_STATUS, 32'd0, 32'h3);
+    csr_expect(REG_STATUS, 32'd0);
     check_registers();
     pulse_tick();
-    csr_expect(REG_STATUS, 32'd0, 32'h3);
+    csr_expect(REG_STATUS, 32'd0);
     for (int reason = 0; reason < 8; reason++)
       csr_expect(REG_REASON_COUNT + 16'(4 * reason), 32'd0);
     csr_expect(REG_STREAM_CMD, 32'd0);
@@ -1632,7 +1622,7 @@ module frer_tb;
         fail($sformatf("STATUS.INIT_DONE not set in a read issued %0d cycles after the core reset", start - core_release_cycle));
     end
     wait_initialized();
-    csr_expect(REG_STATUS, 32'd1, 32'h3);
+    csr_expect(REG_STATUS, 32'd1);
 
     // read-write registers and strobes
     csr_write(REG_CONFIG, 32'hffff_ffff);
@@ -1647,32 +1637,33 @@ module frer_tb;
     check_registers();
     for (int strobe = 0; strobe < 16; strobe++) begin
       csr_write(REG_THRESHOLD, 32'h0fed_cba9 ^ (strobe * 32'h0111_1111), 4'(strobe));
-      csr_expect(REG_THRESHOLD, model_threshold, 32'h0fff_ffff);
+      csr_expect(REG_THRESHOLD, model_threshold);
       csr_write(REG_SEQ_DATA, 32'h0000_a5c3 ^ (strobe * 32'h0000_1111), 4'(strobe));
-      csr_expect(REG_SEQ_DATA, model_seq_data, 32'h0000_ffff);
+      csr_expect(REG_SEQ_DATA, model_seq_data);
       csr_write(REG_CONFIG, 32'h0000_000a ^ strobe, 4'(strobe));
-      csr_expect(REG_CONFIG, model_config, 32'h0000_000f);
+      csr_expect(REG_CONFIG, model_config);
     end
     csr_write(REG_IRQ_ENABLE, 32'h0000_0002, 4'h0);
-    csr_expect(REG_IRQ_ENABLE, 32'd0, 32'h3);
+    csr_expect(REG_IRQ_ENABLE, 32'd0);
 
     // address bits [1:0] are ignored
     csr_write(REG_CONFIG | 16'd2, 32'h0000_0007);
-    csr_expect(REG_CONFIG | 16'd3, 32'h0000_0007, 32'hf);
-    csr_expect(REG_CONFIG | 16'd1, 32'h0000_0007, 32'hf);
+    csr_expect(REG_CONFIG | 16'd3, 32'h0000_0007);
+    csr_expect(REG_CONFIG | 16'd1, 32'h0000_0007);
 
     // read-only registers ignore writes
     read_only = '{REG_ID, REG_STATUS, REG_LATENT_EVENTS, REG_TICK_OVERRUNS, REG_REASON_COUNT + 16'd12, REG_STREAM_WORD1};
     foreach (read_only[index])
       csr_write(read_only[index], 32'h5a5a_5a5a);
     check_registers();
-    csr_expect(REG_STATUS, 32'd1, 32'h3);
+    csr_expect(REG_STATUS, 32'd1);
     csr_expect(REG_REASON_COUNT + 16'd12, 32'd0);
     csr_expect(REG_STREAM_WORD1, 32'd0);
 
     // write-one-to-clear and irq
     csr_write(REG_IRQ_STATUS, 32'd0);
     csr_write(REG_IRQ_STATUS, 32'd1);
+    csr_write(REG_IRQ_STATUS, 32'hffff_ffff, 4'he);
     check_registers();
     csr_write(REG_IRQ_ENABLE, 32'd1);
     check_irq(0);
@@ -1825,7 +1816,7 @@ module frer_tb;
       core_reset(4);
       csr_read(REG_THRESHOLD, data, SLVERR);
     join
-    csr_read_either(REG_CONFIG, 32'h0000_000f);
+    csr_read_after_core_reset(REG_CONFIG, 32'h0000_000f);
     csr_read(REG_CONFIG, data);
     if (data !== 32'h0000_000f)
       fail($sformatf("CONFIG %h after a core reset", data));
@@ -1870,7 +1861,7 @@ module frer_tb;
       core_reset(4);
       csr_reset(8);
     join
-    csr_read_either(REG_CONFIG, 32'h0000_000f);
+    csr_read_after_core_reset(REG_CONFIG, 32'h0000_000f);
     wait_initialized();
     check_registers();
     wait_cycles(300);
