@@ -1,5 +1,5 @@
 module frer #(
-    parameter LANES = 12
+    parameter LANES = 15
 ) (
     input                  clk,
     input                  rst_n,

@@ -2,7 +2,7 @@
 
 module frer_tb;
 
-  localparam LANES = 12;
+  localparam LANES = 15;
   localparam STREAMS = 1024;
   localparam DEPTH = 32;
   localparam NONE = 8;
@@ -1280,9 +1280,9 @@ module frer_tb;
     int swap;
     int other;
     int handle;
-    bit pair_round[LANES/2];
-    int pair_bank[LANES/2];
-    bit [15:0] pair_number[LANES/2];
+    bit pair_round[(LANES+1)/2];
+    int pair_bank[(LANES+1)/2];
+    bit [15:0] pair_number[(LANES+1)/2];
     for (int pair = 0; pair < LANES / 2; pair++) begin
       pair_round[pair] = random_below(2);
       pair_bank[pair] = random_below(4);
@@ -1302,7 +1302,7 @@ module frer_tb;
       for (int index = 0; index < 4; index++) begin
         case (traffic_mode)
           0: begin
-            if (pair_round[lane / 2] && order[index] == pair_bank[lane / 2])
+            if (lane / 2 < LANES / 2 && pair_round[lane / 2] && order[index] == pair_bank[lane / 2])
               offer(lane, paired_handle(lane / 2, order[index]), pair_number[lane / 2], NONE);
             else begin
               handle = exact_handle(lane, order[index]);
