@@ -7,7 +7,7 @@ FLOW_COMMON := flow/settings.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 STAGE_ENV = FLOW_BUILD=$(BUILD)
 
-.PHONY: all synth floorplan scan pdn place timing picture check check-negative early ci-flow model bench clean-flow
+.PHONY: all synth floorplan scan pdn place cts route final gds slack timing picture check check-negative early ci-flow model bench clean-flow
 .DELETE_ON_ERROR:
 
 all: place timing picture check
@@ -29,6 +29,10 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
@@ -49,6 +53,27 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tc
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	grep "scan:" $(@D)/place.log
 	cat $(@D)/reports_6.4/summary.rpt
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/chains.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -E "^(cts|scan):" $(@D)/cts.log
+	cat $(@D)/reports_6.4/summary.rpt
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep -E "^(route|scan):" $(@D)/route.log
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/final.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	grep "^final:" $(@D)/final.log
+	cat $(@D)/reports_6.4/summary.rpt
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$@ klayout -b -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	grep "^gds:" $(BUILD)/final/gds.log
 
 # the placed design at the clock of the later timing ECO
 timing: $(BUILD)/place/reports_6.154/summary.rpt
@@ -83,8 +108,13 @@ check-negative: $(BUILD)/place/$(TOP).odb tests/cases/floorplan_faults.tcl scrip
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/frer.toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
 
+# Negative slack after routing fails unless signoff/pending lists it.
+slack: $(BUILD)/final/$(TOP).odb
+	awk '/_wns/ && $$2 < 0 { print "negative slack:", $$0; bad = 1 } END { exit bad }' $(BUILD)/final/reports_6.4/summary.rpt \
+	    || grep -q "^frer:slack" signoff/pending
+
 ci-flow:
-	$(MAKE) synth place timing check check-negative early
+	$(MAKE) synth place timing check check-negative early gds slack
 
 model:
 	$(MAKE) -C model model

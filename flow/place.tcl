@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set stage place
 source flow/chains.tcl
 load_stage pdn
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set stage place
 load_stage place
 
 read_sdc constraints/func.sdc

@@ -11,6 +11,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [concat $platform/lef/sg13g2_stdcell.lef [lmap master $macro_masters { string cat $sram/lef/$master.lef }]]
 set slow_libs [concat $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap master $macro_masters { string cat $sram/lib/${master}_slow_1p08V_125C.lib }]]
+# the kit has the SRAMs' fast corner at -55 C only
+set fast_libs [concat $stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [lmap master $macro_masters { string cat $sram/lib/${master}_fast_1p32V_m55C.lib }]]
 set rc_script $platform/setRC.tcl
 
 # floorplan: 60% of the core less the keep-out after the scan swap, 1.4:1
@@ -44,7 +46,7 @@ set macro_words {state {[./]u_word0[./]} passed {[./]u_word1[./]} discarded {[./
 
 # regions, in core coordinates
 set bank_gap_west 50.0
-set bank_gap_middle 57.0
+set bank_gap_middle 80.0
 set bank_gap_east 57.66
 set macro_width 702.83
 set lanes_width [expr {$core_width - 2 * $macro_width - $bank_gap_west - $bank_gap_middle - $bank_gap_east}]
@@ -86,6 +88,20 @@ set place_density 0.62
 set lanes_density_max 0.65
 set place_seed 1
 
+# clock tree: the kit's fanout limit of 8 binds the leaves
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffer sg13g2_buf_8
+set macro_clock_lead 1.0
+set hold_margin 0.1
+
+# routing and fill
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_setup_floor -0.1
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/IHP_rcx_patterns.rules
+
 proc stage_dir {stage} {
     set dir $::build_root/$stage
     file mkdir $dir
@@ -98,7 +114,14 @@ proc save_stage {stage} {
     write_def $dir/$::design.def
 }
 
-proc load_stage {stage} {
-    foreach lib $::slow_libs { read_liberty $lib }
+proc load_stage {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        foreach lib $::slow_libs { read_liberty $lib }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+        }
+    }
     read_db $::build_root/$stage/$::design.odb
 }

@@ -1,13 +1,23 @@
 # slow-corner setup report of the loaded design, by path group
 set period [get_property [get_clocks clk] period]
-set reports [stage_dir place]/reports_[format %g $period]
+set reports [stage_dir $stage]/reports_[format %g $period]
 file mkdir $reports
 
 # Every endpoint must be timed, because an unconstrained one hides a path.
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
+# Input ports that drive nothing (unused AXI address and data bits) are listed
+# once they carry a reference pin, and are no endpoints.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set open_ends {}
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || [string match {\[*} $name]} continue
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term ne "NULL" && [$term getIoType] eq "INPUT" && [llength [[$term getNet] getITerms]] == 0} continue
+    lappend open_ends $name
+}
+if {[llength $open_ends]} {
     puts $unconstrained
-    error "unconstrained endpoints"
+    error "unconstrained endpoints: [lrange $open_ends 0 9]"
 }
 
 set summary [open $reports/summary.rpt w]
@@ -15,6 +25,7 @@ puts $summary "period [format %.3f $period]"
 puts $summary "setup_wns [format %.3f [worst_slack -max]]"
 puts $summary "setup_tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold_wns [format %.3f [worst_slack -min]]"
+puts $summary "hold_tns [format %.3f [total_negative_slack -min]]"
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -format end > $reports/endpoints.rpt

@@ -1,0 +1,66 @@
+source flow/settings.tcl
+set stage route
+source flow/chains.tcl
+load_stage cts {slow fast}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $rc_script
+set_routing_layers -signal $signal_layers
+
+# global route
+foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+puts [format "route: global route, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+mend_chains
+global_connect
+detailed_placement
+global_route -end_incremental
+
+# The incremental route leaves the repairs' wires over the adjusted capacity in
+# places, which a whole route spreads again.
+file delete [stage_dir route]/congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file [stage_dir route]/congestion.rpt
+estimate_parasitics -global_routing
+set setup [worst_slack -max]
+puts [format "route: repaired, setup %.3f ns, hold %.3f ns" $setup [worst_slack -min]]
+
+# Detailed routing starts only from a global route without overflow, which
+# global_route refuses by itself, and with timing nearly met. Gcells over the
+# adjusted capacity that still have free tracks are counted for the record.
+proc report_items {file} {
+    if {![file exists $file]} { return 0 }
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} { if {[string match "violation type:*" $line]} { incr count } }
+    close $channel
+    return $count
+}
+set overflow [report_items [stage_dir route]/congestion.rpt]
+puts "route: $overflow gcells over the adjusted capacity"
+if {$setup < $route_setup_floor} { error "setup at global route is [format %.3f $setup] ns" }
+
+# antennas, then fill cells before detailed routing
+# Decap cells break the kit's M1.b rule, so no repair may use them as loads.
+set_dont_use {sg13g2_decap*}
+repair_antennas $antenna_cell
+global_connect
+detailed_placement
+filler_placement $fill_cells
+global_connect
+
+file delete [stage_dir route]/drc.rpt
+detailed_route -output_drc [stage_dir route]/drc.rpt -verbose 1
+set violations [report_items [stage_dir route]/drc.rpt]
+set antennas [check_antennas -report_file [stage_dir route]/antenna.rpt]
+puts "route: $violations router violations, $antennas antenna violations"
+
+save_stage route
+if {$violations > 0 || $antennas > 0} { error "routing leaves $violations violations and $antennas antenna violations" }
