@@ -338,37 +338,38 @@ Floorplan
 
 The core is a rectangle of aspect ratio 1.4 sized for 60% starting
 utilization, taken as the cell area after the scan swap plus the macros, over
-the core area less the keep-out. With the first estimate of 1.7 mm2 of cells:
+the core area less the keep-out. The floorplan stage takes the cell area from
+the synthesized netlist every time synthesis runs, so the outline follows
+``LANES``. At 15 lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - cells (estimate, set from the first synthesis)
-     - 1.700 mm2
+   * - cells after the scan swap
+     - 2.553 mm2
    * - macros
      - 1.213 mm2
    * - core less keep-out, at 60%
-     - 4.855 mm2
+     - 6.277 mm2
    * - keep-out
      - 0.0625 mm2
    * - core
-     - 4.917 mm2, 2623.7 x 1874.1 um at 1.4:1
+     - 6.339 mm2, 2979.1 x 2127.9 um at 1.4:1
    * - core on the row and site grid
-     - 495 rows of 3.78 um and 5459 sites of 0.48 um, 2620.32 x 1871.10 um
+     - 563 rows of 3.78 um and 6207 sites of 0.48 um, 2979.36 x 2128.14 um
    * - utilization
-     - 60.2%
+     - 60.0%
 
-The outline is fixed from the first synthesis's cell area. Coordinates below
-are from the core's lower left corner.
+Coordinates below are from the core's lower left corner.
 
 The keep-out is a 250 um square for the chip's process monitor and fuse bank.
 Its centre lies one third of the core width in from the east edge
-(x = 1746.9 um) at half height (y = 935.6 um), so it spans x 1621.9 to
-1871.9 um and y 810.6 to 1060.6 um. It holds no cells and no routing on
-Metal1 to Metal5, so no standard-cell row or rail enters it. TopMetal1 supply
-straps cross it.
+(x = 1986.2 um) at half height (y = 1064.1 um), so it spans x 1861.2 to
+2111.2 um and y 939.1 to 1189.1 um. It holds no cells and no routing on
+Metal1 to Metal5. The rows are cut at its edges, so no standard-cell row or
+rail enters it. TopMetal1 supply straps cross it.
 
 The bank columns stand on the north edge (banks 0 and 1) and the south edge
 (banks 2 and 3), east of the lane region. Each column has three macros. The
@@ -378,11 +379,11 @@ and the discarded macro stands back to back with the state macro, 10 um apart.
 On the north edge, from the edge inwards, the passed macro is placed R0, the
 discarded macro MX and the state macro R0. The south columns are their mirror
 image. A column is therefore 3 x 136.97 + 60 + 10 = 480.91 um high, and the
-middle band between the north and south columns is 909.28 um high
-(y 480.91 to 1390.19 um).
+middle band between the north and south columns is 1166.32 um high
+(y 480.91 to 1647.23 um).
 
-The two columns of each edge take 2 x 702.83 = 1405.66 um of the 1570.32 um
-east of the lane region, which leaves 164.66 um for three gaps. No macro
+The two columns of each edge take 2 x 702.83 = 1405.66 um of the 1593.32 um
+east of the lane region, which leaves 187.66 um for three gaps. No macro
 carries vertical routing, because Metal1 to Metal4 are blocked over it and
 Metal5 runs east to west. The signals between each bank's channel and its
 compute stage in the middle band (read and write data of two macros,
@@ -397,7 +398,7 @@ pitch.
      - Place (um)
      - Content
    * - lanes
-     - x 0 to 1050, full height
+     - x 0 to 1386.04, full height
      - one horizontal slice per lane, lane 0 at the south, in the order of the
        west pins, at most 65% density at placement
    * - sequence generator
@@ -408,40 +409,43 @@ pitch.
      - south-west corner
      - AXI4-Lite slave and register file, next to the south pins
    * - west gap
-     - x 1050 to 1100
-     - 208 vertical tracks for banks 0 and 2, and the clock trunk
+     - x 1386.04 to 1436.04
+     - 208 vertical tracks for banks 0 and 2, and the clock pin
    * - bank 0 and bank 2 columns
-     - x 1100 to 1802.83
+     - x 1436.04 to 2138.87
      - three 256x32 macros each
    * - middle gap
-     - x 1802.83 to 1859.83
-     - 236 vertical tracks shared by all four banks
+     - x 2138.87 to 2218.87
+     - 332 vertical tracks shared by all four banks
    * - bank 1 and bank 3 columns
-     - x 1859.83 to 2562.66
+     - x 2218.87 to 2921.70
      - three 256x32 macros each
    * - east gap
-     - x 2562.66 to 2620.32
+     - x 2921.70 to 2979.36
      - 240 vertical tracks for banks 1 and 3
    * - middle band
-     - x 1050 to 2620.32, y 480.91 to 1390.19, less the keep-out
+     - x 1386.04 to 2979.36, y 480.91 to 1647.23, less the keep-out
      - the crossbar at its west end, each bank's compute stage under its state
        macro, the sweeps, the return network
    * - verdict
-     - east of the keep-out (x 1871.9 to 2620.32), between the compute stages
+     - east of the keep-out (x 2111.2 to 2979.36), between the compute stages
        of banks 1 and 3
      - reorder buffers and output registers, next to the verdict pins in the
        middle of the east edge
 
-The middle gap carries about 170 signals of the two banks on each edge in 236
-tracks, which makes it the fullest gap. The first global route will show
-whether it must be widened. It ends in the middle band just below and above the keep-out,
-so its routes turn east or west there. The densities of the other regions are
-set from the first synthesis.
+The middle gap carries about 170 signals of the two banks on each edge. At
+57 um (236 tracks) it was the most congested place of the first global route,
+so it is 80 um wide. It ends in the middle band just below and above the
+keep-out, so its routes turn east or west there. After placement the lane
+region is at 53.0% density and the bank region at 52.0%, and the cells take
+61.7% of the core less the keep-out.
 
-The clock pin is on the south edge in the west gap (x = 1075 um). From there a
-trunk of about 1170 um reaches a root near the core's centre (1310.2,
-935.6 um). A pin at the middle gap would lie under the keep-out and need a
-detour, and any pin further west gives a longer trunk.
+The clock pin is on the south edge in the west gap (x = 1411.0 um). The
+register tree is built from it with at most 8 loads on each buffer, and the
+clock gates (the CSR gate among them) are branches of it. The clock pins of
+the 13 SRAMs are taken off that tree and hang on a branch of their own from
+the clock pin, and buffers at the register tree's root hold the registers
+back until the macros lead them by about 1 ns at the slow corner.
 
 Macros are placed R0 or MX only, so their Metal4 supply pins stay upright and
 the Metal5 straps cross them.
@@ -464,7 +468,7 @@ The grid has these layers:
 Stacked vias join the Metal1 rails and the Metal5 straps to every TopMetal1
 strap that crosses them. The chip feeds the TopMetal1 straps from its
 TopMetal2 straps, a VDD and VSS pair every 100 um, which gives each net one
-feed in every 60 x 100 um tile (about 820 feeds per net). The IR-drop analysis
+feed in every 60 x 100 um tile (1,088 VDD and 1,050 VSS feeds). The IR-drop analysis
 is fed at those crossings.
 
 The 12 SRAMs draw about 110 mW at full load, with each macro read and written
