@@ -127,3 +127,8 @@ clean-flow:
 
 # equivalence, scan shift and four-state checks
 -include tools/verify.mk
+
+# the test command of the README
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,34 @@
+#!/bin/bash
+# every step runs; the summary line counts them and any failure fails the run
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+step signoff-function signoff run signoff/frer.toml --only lock,design,bench,mutants --out build/signoff/ci
+step model-tests make -C model test PYTHON="${CI_PYTHON:-python3}"
+step flow make ci-flow
+step netlist-checks make verify verify-negative
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
