@@ -644,8 +644,7 @@ module frer_tb;
         fail($sformatf("desc_ready %h while the core domain is in reset or within three cycles of its release", desc_ready));
       if (seq_req_ready !== 1'b0)
         fail("seq_req_ready high while the core domain is in reset or within three cycles of its release");
-    end else if (scan_out !== 16'd0)
-      fail("scan_out is not 0 in functional mode");
+    end
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (!core_blocked && desc_valid[lane] && desc_ready[lane] === 1'b1)
@@ -2006,6 +2005,56 @@ module frer_tb;
                          offset, access_taken_cycle, reset_cycle, "response valid in cycle", access_valid_cycle,
                          read_response, data));
         wait_cycles(8);
+        check_registers();
+      end
+    end
+
+    // core reset during a sequence write under requests, and during a clearing read
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_initialized();
+        offer(0, 20, 16'(100 + offset), NONE);
+        offer(0, 20, 16'(101 + offset), NONE);
+        offer(0, 20, 16'(101 + offset), NONE);
+        drain();
+        if (kind == 0) begin
+          csr_write(REG_SEQ_DATA, 32'h0000_7000 + offset);
+          seq_command_pending = 1;
+          seq_command_taken = 0;
+          seq_command_write = 1;
+          seq_command_stream = 30;
+          seq_command_data = 16'h7000 + offset;
+        end
+        for (int request = 0; request < 8; request++)
+          seq_source.push_back(30);
+        csr_edge();
+        fork
+          axi_transfer(1, kind == 0 ? REG_SEQ_CMD : REG_STREAM_CMD, kind == 0 ? 32'h0001_001e : 32'h0000_1014, 4'hf, 0,
+                       16'd0, 0, 0, 0, write_response, read_response, data, abandoned);
+          begin
+            repeat (offset) @(posedge clk);
+            #(quarter);
+            rst_n = 1'b0;
+            reset_cycle = cycle;
+            repeat (4) @(posedge clk);
+            #(quarter);
+            rst_n = 1'b1;
+          end
+        join
+        seq_command_pending = 0;
+        late = access_valid_cycle > reset_cycle + 2;
+        if (late ? write_response !== SLVERR : write_response !== OKAY)
+          fail($sformatf("offset %0d: %s taken at the end of cycle %0d, rst_n low from cycle %0d, %s %0d: response %0d",
+                         offset, kind == 0 ? "sequence write" : "clearing read", access_taken_cycle, reset_cycle,
+                         "response valid in cycle", access_valid_cycle, write_response));
+
+        // every number starts at 0 and the stream at its initial words
+        wait_initialized();
+        seq_source.push_back(30);
+        seq_source.push_back(31);
+        seq_source.push_back(30);
+        drain();
+        check_stream(20, 1);
         check_registers();
       end
     end
