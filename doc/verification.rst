@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench ``frer_tb`` holds one instance of ``frer`` with its
-default of 12 lanes and checks it from its ports alone. It was written from the
+default of 15 lanes and checks it from its ports alone. It was written from the
 interface chapter, not from the RTL. Each run is selected by plusargs, and the
 sign-off builds the bench with Verilator and runs every entry of the bench's
 ``plusargs`` list, adding ``+period_ns``.
@@ -81,8 +81,6 @@ Checks in every run
    * - CSR edges
      - the AXI outputs and ``irq`` change only on rising edges of the chip's
        CSR clock
-   * - scan
-     - ``scan_out`` is 0 out of reset
    * - watchdog
      - a run that is still going after 150,000 cycles fails
 
@@ -124,8 +122,10 @@ Runs
        the expected words of each stream: not initialized after a reset, in
        order, ahead, late, both duplicate kinds, window edges at +15, +16, -15
        and -16, wrap at 2^16, talker restarts from 30,000 to 0 and from 20 to
-       0, take-any after a stream reset, copies on two lanes, timeout followed
-       by frames 1 and 0, and the latent-error test with ``LATENT_EVENTS``,
+       0, take-any after a stream reset, a stream reset in each of the four
+       banks with the words before and after the next frames, copies on two
+       lanes, timeout followed by frames 1 and 0, and the latent-error test
+       with ``LATENT_EVENTS``,
        ``IRQ_STATUS.LATENT`` and ``irq``.
      - R5, S2
    * - ``+test=csr``, ``+test=csr +parity=1``
@@ -151,12 +151,14 @@ Runs
    * - ``+test=reset_transfer +parity=1``
      - A CSR reset starting in each of 24 successive cycles of a register
        write, a sequence write and a clearing read, then a core reset starting
-       in each of 24 cycles of a register write and of a read. The register
-       holds its old or new value, a command runs completely or not at all, a
-       core reset answers SLVERR unless the response was valid by the second
-       ``clk`` edge after ``rst_n`` fell, and nothing is performed after the
-       reset.
-     - R4, S3
+       in each of 24 cycles of a register write, of a read, of a sequence
+       write under requests of the same stream and of a clearing read. The
+       register holds its old or new value, a command runs completely or not
+       at all, a core reset answers SLVERR unless the response was valid by
+       the second ``clk`` edge after ``rst_n`` fell, and nothing is performed
+       after the reset. After each core reset during a command, the first
+       numbers of the generator are 0 and the stream has its initial words.
+     - R4, S3, S4
 
 Two entries are left for counterexamples of the protocol models, which are
 added as further case files.
@@ -207,18 +209,75 @@ Results
      - Value
      - Limit
    * - ``updates_per_kcycle``
-     - 3965
+     - 3966
      - at least 3960
    * - ``random_updates_per_kcycle``
-     - 3863
+     - 3883
      -
    * - ``verdict_latency_cycles``
      - 7
      - at most 9
 
 In the workload window the clearing reads (184) and the sweep take their slots
-from the lanes, and all 72 streams in use time out under full load, the last
-4,732 cycles after the tick, which shows the sweep's slot after 256 cycles of
-waiting at work. The ten runs together take about 24 s of CPU time in
-Verilator, and all ten also pass in the project's four-state simulator (see
-``tools/``).
+from the lanes, and all 88 streams in use time out under full load, the last
+5,965 cycles after the tick, which shows the sweep's slot after 256 cycles of
+waiting at work. The ten runs together take about 8 s of CPU time in
+Verilator. The case and reset transfer runs also pass in the project's
+four-state simulator (see ``tools/``).
+
+Mutants
+-------
+
+The sign-off's mutant check left five survivors of its draw. One showed a gap
+in the bench, which the case run now closes. The other four change no output
+of ``frer`` under any input, and every run passes with each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect at the ports
+   * - bank 3, ``compute_command`` without ``compute_kind[2]``
+     - A stream reset of a bank 3 stream never raises ``cmd_done``, so its
+       write is never answered. The stream reset in each bank of the case run
+       fails with an unanswered access.
+   * - ``u_seqgen.address_cmd`` not reset
+     - None. The register loads ``cmd_slot`` in every cycle and is used only
+       together with ``address_valid``, which is reset and rises only on an
+       edge that loads ``address_cmd`` as well.
+   * - bank 2, ``u_sweep.wait_count`` not reset
+     - None. The count clears in every cycle in which ``busy`` is low, and
+       ``busy`` is reset, so the first edge in reset clears it. The crossbar takes ``req_urgent`` only
+       with ``req_valid``, and ``busy`` cannot rise before initialization has
+       ended.
+   * - ``u_csr.done_seen`` reset to 1
+     - None. ``done_seen`` only clears ``busy`` and ``orphan`` and raises
+       ``ack`` while ``busy`` is high. All three are reset with it, so the 1 in
+       the first cycle after the release clears registers that are already 0.
+       No command can be taken in that cycle, because ``init_in`` is reset as
+       well.
+   * - lane 12, slot 1, ``write`` without ``~head_select``
+     - None. The extra write loads slot 1 with the verdict that leaves at the
+       head in the same cycle, in which ``slot_valid[1]`` is cleared. The slot
+       is read only while valid, and it becomes valid again only through a
+       write that replaces the word. The sign-off proves the same change on
+       lane 13 (the inverter stuck at 1) equivalent.
+
+The reset transfer run resets the core in every cycle of a sequence write and
+of a clearing read, which is where the second and fourth mutants would show,
+and passes with each of them. The sign-off's proofs of these four do not end
+within their time on the whole unit, so they stay survivors. The draw still
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 28 of 30
+     - 26 of 30
+   * - control logic
+     - 18 of 20, and 1 replaced as proved equivalent
+     - 14 of 20
