@@ -7,7 +7,7 @@ passes or discards the frame. A stream is identified by a 10-bit handle. The
 unit keeps vector recovery state for 1024 streams in four banks, numbers the
 frames of 256 originated streams, and is managed over AXI4-Lite.
 
-``LANES`` is the number of lanes, a parameter of ``frer`` (12). Lane ``i``
+``LANES`` is the number of lanes, a parameter of ``frer`` (15). Lane ``i``
 uses slice ``i`` of every per-lane vector. All timing below is in cycles of
 ``clk`` unless ``csr_clk`` is named. A transfer takes place in a cycle in which
 valid and ready are both high at the rising edge that ends it.

@@ -35,9 +35,12 @@ after every core reset, so every stream's first number is 0. The CSR unit (``fre
 AXI4-Lite slave on ``csr_clk`` and the register file on ``clk``, and reaches the
 banks and the generator through the same slots as descriptors.
 
-``LANES`` is 12 as planned, and 4 to 16 are accepted. It is set from the first
-synthesis to bring the synthesized cell count nearest 95,000 instances. Every
-other unit is at full size from the first synthesis.
+``LANES`` was planned at 12, with 4 to 16 accepted, and is set from the first
+synthesis to bring the synthesized cell count nearest 95,000 instances. At 12
+lanes the first full synthesis gave 78,341 logic cells without buffers and
+ties, and each further lane adds about 5,375, so ``LANES`` is 15 (about
+94,500 logic cells). Every other unit is at full size from the first
+synthesis.
 
 Lanes, crossbar and banks
 -------------------------
@@ -281,8 +284,8 @@ Ports
 
 The widths and meanings are in the interface chapter, section "Ports". Pins on
 the west and east edges are on Metal3 and pins on the north and south edges on
-Metal2, at a 3 um pitch. With 12 lanes the west edge carries 408 pins, grouped
-by lane, and the east edge 132.
+Metal2, at a 3 um pitch. With 15 lanes the west edge carries 510 pins, grouped
+by lane, and the east edge 165.
 
 Each interface has a share of its clock's period outside the block, which is
 its input or output delay. The shares are the requirement, and the table gives
