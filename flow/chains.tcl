@@ -1,9 +1,9 @@
 # Timing repair treats a scan input as one more load of its predecessor's Q
 # net. It moves it behind inverter pairs of the rebuilt fanout tree, which keep
-# the logic but leave the chain with inverters in it. Each scan input and scan
-# output carries the name of its predecessor from the stitch (scan_previous),
-# so every link that no longer reaches it through buffers alone is joined to
-# the predecessor's own net again.
+# the logic but leave the chain with inverters in it. Each scan flop and each
+# chain's output gate carries the name of its predecessor from the stitch
+# (scan_previous), so every link that no longer reaches it through buffers
+# alone is joined to the predecessor's own net again.
 
 proc buffered_source {net} {
     while 1 {
@@ -45,11 +45,10 @@ proc mend_chains {} {
     set links {}
     foreach inst [$block getInsts] {
         set previous [odb::dbStringProperty_find $inst scan_previous]
-        if {$previous ne "NULL"} { lappend links [$inst findITerm SCD] [$previous getValue] }
-    }
-    foreach term [$block getBTerms] {
-        set previous [odb::dbStringProperty_find $term scan_previous]
-        if {$previous ne "NULL"} { lappend links $term [$previous getValue] }
+        if {$previous eq "NULL"} continue
+        set pin [$inst findITerm SCD]
+        if {$pin eq "NULL"} { set pin [$inst findITerm A] }
+        lappend links $pin [$previous getValue]
     }
     if {[llength $links] == 0} { error "no scan links recorded" }
 
@@ -68,4 +67,5 @@ proc mend_chains {} {
         drop_if_unloaded $old
     }
     puts "scan: mended [expr {[llength $broken] / 2}] of [expr {[llength $links] / 2}] links"
+    return [expr {[llength $broken] / 2}]
 }

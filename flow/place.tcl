@@ -11,9 +11,13 @@ set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/stitch.tcl
 
-# repair with the chains in
+# port buffers, and a buffer tree for scan_en and test_mode, which case
+# analysis holds still in func
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+
+# repair with the chains in
 repair_timing -setup -skip_pin_swap
 mend_chains
 global_connect

@@ -17,7 +17,7 @@ puts [format "route: global route, setup %.3f ns, hold %.3f ns" [worst_slack -ma
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 mend_chains
 global_connect
@@ -56,8 +56,18 @@ detailed_placement
 filler_placement $fill_cells
 global_connect
 
+detailed_route -verbose 1
+
+# repair on extracted wires, with the links that it moves routed again
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+    -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
+global_route -start_incremental
+set mended [mend_chains]
+global_route -end_incremental
+if {$mended > 0} { detailed_route -verbose 1 }
+
 file delete [stage_dir route]/drc.rpt
-detailed_route -output_drc [stage_dir route]/drc.rpt -verbose 1
+detailed_route -check_only -output_drc [stage_dir route]/drc.rpt
 set violations [report_items [stage_dir route]/drc.rpt]
 set antennas [check_antennas -report_file [stage_dir route]/antenna.rpt]
 puts "route: $violations router violations, $antennas antenna violations"

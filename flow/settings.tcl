@@ -95,6 +95,10 @@ set cts_buffer sg13g2_buf_8
 set macro_clock_lead 1.0
 set hold_margin 0.1
 
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# flow's estimates, so setup repair on the tree and the routes keeps a margin.
+set setup_margin 0.25
+
 # routing and fill
 set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set route_setup_floor -0.1

@@ -81,8 +81,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
-    $output connect $previous
-    odb::dbStringProperty_create $output scan_previous $previous_name
+
+    # The scan output is 0 in func, so the chain leaves through an AND gate
+    # with scan_en and a port buffer, which repair must keep.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm X] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $buffered
+    $output connect $buffered
+    lassign [[lindex $chains $chain end] getLocation] x y
+    foreach cell [list $gate $buffer] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+    }
+    odb::dbStringProperty_create $gate scan_previous $previous_name
     lappend lengths [llength [lindex $chains $chain]]
 }
 

@@ -53,6 +53,7 @@ set missing [lmap layer $keepout_layers { expr {$layer in $covered ? [continue] 
 verdict [expr {[llength $missing] == 0}] "keep-out routing blockage" "missing on [expr {[llength $missing] ? $missing : {no layer}}]"
 
 set wires 0
+set wire_layers {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -61,11 +62,18 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
+    if {$wire eq "NULL"} continue
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set piece [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
             if {[$shape isVia]} continue
-            set layer [[$shape getTechLayer] getName]
             set box [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]]
+            set layer [[$shape getTechLayer] getName]
+            if {[$net getSigType] ni {POWER GROUND}} { dict set wire_layers $layer 1 }
             if {$layer in $keepout_layers && [overlap $box $keepout] > 0} { incr wires }
         }
     }
@@ -184,13 +192,6 @@ verdict [expr {$low > $core_y + ($core_top - $core_y) / 4 && $high < $core_top -
 
 # signal layers
 set signal_ok [regexp {^Metal([1-5])-Metal([1-5])$} $signal_layers]
-set wire_layers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] { dict set wire_layers [[$shape getTechLayer] getName] 1 }
-}
 set above [lmap layer [concat [dict keys $layers_used] [dict keys $wire_layers]] { expr {[regexp {^(Metal[1-5]|Via[1-4])$} $layer] ? [continue] : $layer} }]
 verdict [expr {$signal_ok && [llength $above] == 0}] "signal layers" "routing $signal_layers, pins on [lsort [dict keys $layers_used]], [dict size $wire_layers] wire layers, above Metal5: [expr {[llength $above] ? $above : {none}}]"
 
@@ -203,9 +204,24 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $loose] == 0}] "supply pins" "[llength $loose] unconnected [lrange $loose 0 4]"
 
-# scan chains, traced from scan_in through buffers to scan_out
+# scan chains, traced from scan_in through buffers, and the gate with scan_en
+# at the end, to scan_out
 set flops [lmap inst [$block getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set plain [lmap inst [$block getInsts] { expr {[string match sg13g2_df* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+# the net that a net copies through buffers and inverter pairs, or "" if
+# inverted
+proc copied_from {net} {
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]} { break }
+        if {[string match sg13g2_inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set net [[$driver findITerm A] getNet]
+    }
+    expr {$inverted ? "" : $net}
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -215,6 +231,8 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
             lappend found [list flop $inst]
+        } elseif {[string match sg13g2_and2* $master] && $pin eq "A" && [copied_from [[$inst findITerm B] getNet]] eq $::scan_enable} {
+            lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
         } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_loads [$out getNet]] }
