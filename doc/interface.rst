@@ -155,9 +155,8 @@ The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[15:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. ``AxPROT`` is not used. In
-``func``, ``test_mode`` and ``scan_en`` are held low. ``scan_out`` then shows
-the last register of each scan chain and has no function (it is 0 in the RTL,
-where the chains do not exist yet).
+``func``, ``test_mode`` and ``scan_en`` are held low, and ``scan_out`` is 0,
+because each chain leaves through a gate with ``scan_en``.
 
 Clocks
 ------
