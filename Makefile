@@ -89,14 +89,14 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
 
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
-	CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl
+	$(STAGE_ENV) CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # a placed design with a turned macro, a cell and a row in the keep-out, a macro
 # without VSS straps and an inverter pair in a chain must fail
 check-negative: $(BUILD)/place/$(TOP).odb tests/cases/floorplan_faults.tcl scripts/check_floorplan.tcl
 	mkdir -p $(BUILD)/negative
-	CASE_DEF=$(BUILD)/place/$(TOP).def CASE_OUT=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/negative/case.log 2>&1
-	if CHECK_DEF=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/negative/check.log 2>&1; then \
+	$(STAGE_ENV) CASE_DEF=$(BUILD)/place/$(TOP).def CASE_OUT=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/negative/case.log 2>&1
+	if $(STAGE_ENV) CHECK_DEF=$(BUILD)/negative/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/negative/check.log 2>&1; then \
 	    echo "check_floorplan passed a faulty layout"; exit 1; fi
 	grep -q "FAIL macro orientation" $(BUILD)/negative/check.log
 	grep -q "FAIL keep-out cells" $(BUILD)/negative/check.log
