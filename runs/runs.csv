@@ -9,3 +9,10 @@ placement-4,placement,6.4,0.187,0.000,-0.393,not routed,not routed,2231890,repai
 placement-4,placement,6.154,-0.059,-0.117,-0.393,not routed,not routed,2231890,same layout
 placement-5,placement,6.4,0.299,0.000,-0.398,not routed,not routed,2228098,core 5853 x 531 from the netlist; rows cut at the keep-out; 29 links mended
 placement-5,placement,6.154,0.053,0.000,-0.398,not routed,not routed,2228098,same layout
+placement-6,placement,6.4,0.294,0.000,-0.375,not routed,not routed,2668786,LANES 15; core 6207 x 563; port buffers; scan outputs gated
+placement-6,placement,6.154,0.048,0.000,-0.375,not routed,not routed,2668786,same layout; SRAM read worst with ideal clocks
+layout-1,final,6.4,0.031,0.000,-0.001,none (GR accepted),0,,first full flow; sign-off setup -0.256 ns at max RC on the crossbar
+layout-2,clock tree,6.4,0.129,0.000,0.068,not routed,not routed,,macros lead registers by 0.980 ns at slow
+layout-2,global route,6.4,0.058,0.000,0.038,none (16 gcells over adjusted capacity),not routed,,after repair on the global routes
+layout-2,detailed route,6.4,-0.069,-0.212,0.041,none,0,,extracted before the routed repair
+layout-2,final,6.4,0.254,0.000,0.125,none,0,,after the repair on extracted routes; slow and fast corners

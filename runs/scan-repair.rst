@@ -33,8 +33,8 @@ removed, and no pin was swapped (``-skip_pin_swap``).
 Fix
 ---
 
-The stitch records each link's predecessor on the scan input, and on each
-scan output port. After every repair, a link that no longer reaches its
+The stitch records each link's predecessor on the scan flop, and on the gate
+that ends each chain (added later, see "Clock tree, routing and sign-off"). After every repair, a link that no longer reaches its
 predecessor through buffers alone is joined to the predecessor's Q net again,
 and any repair buffer or inverter left without loads is removed. The placement
 stage now runs global placement, the stitch by place, slew and capacitance
