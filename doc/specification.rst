@@ -440,8 +440,8 @@ The middle gap carries about 170 signals of the two banks on each edge. At
 57 um (236 tracks) it was the most congested place of the first global route,
 so it is 80 um wide. It ends in the middle band just below and above the
 keep-out, so its routes turn east or west there. After placement the lane
-region is at 53.0% density and the bank region at 52.0%, and the cells take
-61.7% of the core less the keep-out.
+region is at 53.2% density and the bank region at 52.1%, and the cells take
+61.8% of the core less the keep-out.
 
 The clock pin is on the south edge in the west gap (x = 1411.0 um). The
 register tree is built from it with at most 8 loads on each buffer, and the
