@@ -79,7 +79,7 @@ estimate_parasitics -placement
 report_clock_skew -scene slow
 report_clock_skew -scene fast
 
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 mend_chains
 global_connect
