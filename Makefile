@@ -132,3 +132,11 @@ clean-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the whole sign-off: every stage from committed files, the command in full, and
+# the project's own checks on the final layout
+.PHONY: signoff
+signoff:
+	$(MAKE) gds check slack
+	signoff run signoff/frer.toml --out build/signoff/full
+	$(MAKE) verify NETLIST_STAGE=final

@@ -50,8 +50,32 @@ def read_netlist(path):
     return instances, loads, aliases
 
 
+def enabled_by_scan(net, instances, drivers, sources):
+    # a chain's last link passes an AND gate whose other input is scan_en
+    # through buffers and inverter pairs, so that scan_out is 0 in functional mode
+    inverted = False
+    for _ in range(64):
+        if net == "scan_en":
+            return not inverted
+        if net in sources:
+            net = sources[net]
+            continue
+        driver = drivers.get(net)
+        if driver is None or not PASS_CELLS.match(instances[driver][0]):
+            return False
+        inverted ^= instances[driver][0].startswith("sg13g2_inv")
+        net = instances[driver][1].get("A")
+    return False
+
+
 def trace(instances, loads, aliases):
     flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin in ("X", "Y", "Q"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    sources = {target: source for source, targets in aliases.items() for target in targets}
     outputs = {f"scan_out[{chain}]": chain for chain in range(CHAINS)}
     chains = []
     seen = set()
@@ -82,6 +106,8 @@ def trace(instances, loads, aliases):
                         output = pins.get("X", pins.get("Y"))
                         if output:
                             stack.append((output, parity ^ cell.startswith("sg13g2_inv")))
+                    elif cell.startswith("sg13g2_and2") and pin == "A" and enabled_by_scan(pins.get("B"), instances, drivers, sources):
+                        stack.append((pins["X"], parity))
             if len(scan_loads) > 1:
                 names = ", ".join(name for name, _ in scan_loads[:3])
                 raise CheckError(f"chain {chain} forks after {len(order)} flops into {names}")
