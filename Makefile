@@ -140,3 +140,10 @@ signoff:
 	$(MAKE) gds check slack
 	signoff run signoff/frer.toml --out build/signoff/full
 	$(MAKE) verify NETLIST_STAGE=final
+
+# picture of the final layout; runs/layout.png is this picture at 800 pixels wide
+.PHONY: picture-final
+picture-final: $(BUILD)/final/$(TOP).png
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1

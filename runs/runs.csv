@@ -16,3 +16,5 @@ layout-2,clock tree,6.4,0.129,0.000,0.068,not routed,not routed,,macros lead reg
 layout-2,global route,6.4,0.058,0.000,0.038,none (16 gcells over adjusted capacity),not routed,,after repair on the global routes
 layout-2,detailed route,6.4,-0.069,-0.212,0.041,none,0,,extracted before the routed repair
 layout-2,final,6.4,0.254,0.000,0.125,none,0,,after the repair on extracted routes; slow and fast corners
+synthesis-12,synthesis,6.4,,,,not placed,not placed,1780788,LANES 12; 78358 logic cells without buffers and ties; sets LANES to 15
+synthesis-15,synthesis,6.4,,,,not placed,not placed,2143362,LANES 15; 94008 logic cells without buffers and ties; 104625 in all
