@@ -160,8 +160,14 @@ Runs
        numbers of the generator are 0 and the stream has its initial words.
      - R4, S3, S4
 
-Two entries are left for counterexamples of the protocol models, which are
-added as further case files.
+The run ``case +case=tests/cases/model_counterexamples.txt`` replays the
+counterexamples of the protocol models (models chapter) as exact single-lane
+cases: the restart from 20 to 0 outside the window, a timeout followed by
+frames 1 and 0 in reverse order, a restart from 3 to 0 inside the window
+(whose new frames the rules discard, as the interface chapter states), and a
+copy granted 1 to 5 cycles after the last update of its row, which needs the
+fourth bypass source at 4 cycles. It gives 93 verdicts in 2,303 cycles. One
+entry is left.
 
 Case files
 ----------
