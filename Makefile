@@ -140,6 +140,7 @@ signoff:
 	$(MAKE) gds check slack
 	signoff run signoff/frer.toml --out build/signoff/full
 	$(MAKE) verify NETLIST_STAGE=final
+	$(MAKE) clock-groups
 
 # picture of the final layout; runs/layout.png is this picture at 800 pixels wide
 .PHONY: picture-final
@@ -147,3 +148,28 @@ picture-final: $(BUILD)/final/$(TOP).png
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# insertion delay by clock group and the macros' lead on the final layout
+# The layout is read as it stands: these rules never start the flow.
+CLOCK_GROUPS := $(BUILD)/clock_groups
+
+.PHONY: clock-groups clock-groups-negative
+clock-groups:
+	@test -f $(BUILD)/final/$(TOP).odb || { echo "clock_groups: FAIL, no layout $(BUILD)/final/$(TOP).odb"; exit 1; }
+	@mkdir -p $(CLOCK_GROUPS)
+	@$(STAGE_ENV) CHECK_DB=$(BUILD)/final/$(TOP).odb $(LAYOUT) scripts/clock_groups.tcl > $(CLOCK_GROUPS)/check.log 2>&1 \
+	    || { tail -20 $(CLOCK_GROUPS)/check.log; exit 1; }
+	@grep -E "^(INFO|PASS|clock_groups)" $(CLOCK_GROUPS)/check.log
+
+# the macro clock pins on a leaf of the register tree, one of them open, must fail
+clock-groups-negative:
+	@test -f $(BUILD)/final/$(TOP).odb || { echo "clock_groups: FAIL, no layout $(BUILD)/final/$(TOP).odb"; exit 1; }
+	@mkdir -p $(CLOCK_GROUPS)/fault
+	@$(STAGE_ENV) CASE_DB=$(BUILD)/final/$(TOP).odb CASE_OUT=$(CLOCK_GROUPS)/fault/$(TOP).odb $(LAYOUT) tests/cases/clock_groups_fault.tcl \
+	    > $(CLOCK_GROUPS)/fault/case.log 2>&1 || { tail -20 $(CLOCK_GROUPS)/fault/case.log; exit 1; }
+	@if $(STAGE_ENV) CHECK_DB=$(CLOCK_GROUPS)/fault/$(TOP).odb $(LAYOUT) scripts/clock_groups.tcl > $(CLOCK_GROUPS)/fault/check.log 2>&1; then \
+	    echo "clock_groups passed a faulty layout"; exit 1; fi
+	@grep -E "^(FAIL|clock_groups)" $(CLOCK_GROUPS)/fault/check.log
+	@grep -q "FAIL macro arrivals" $(CLOCK_GROUPS)/fault/check.log
+	@grep -q "FAIL macro lead" $(CLOCK_GROUPS)/fault/check.log
+	@echo "clock_groups failed on the faulty layout, as it must"

@@ -25,6 +25,7 @@ step() {
 step signoff-function signoff run signoff/frer.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step model-tests make -C model test PYTHON="${CI_PYTHON:-python3}"
 step flow make ci-flow
+step clock-groups make clock-groups clock-groups-negative
 step netlist-checks make verify verify-negative NETLIST_STAGE=final
 
 if [ "$failed" -gt 0 ]; then
