@@ -138,6 +138,7 @@ ci:
 .PHONY: signoff
 signoff:
 	$(MAKE) gds check slack
+	$(MAKE) views
 	signoff run signoff/frer.toml --out build/signoff/full
 	$(MAKE) verify NETLIST_STAGE=final
 	$(MAKE) clock-groups
@@ -173,3 +174,45 @@ clock-groups-negative:
 	@grep -q "FAIL macro arrivals" $(CLOCK_GROUPS)/fault/check.log
 	@grep -q "FAIL macro lead" $(CLOCK_GROUPS)/fault/check.log
 	@echo "clock_groups failed on the faulty layout, as it must"
+
+# hand-off views of the signed-off layout, one session for each corner
+# The views take the final database and GDS by their full paths, so that they
+# follow a new layout without building one here. make gds or make signoff
+# builds the layout.
+VIEWS := $(BUILD)/views
+SIGNED_OFF := $(abspath $(BUILD)/final)
+VIEW_SESSION = $(STAGE_ENV) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/func_model.sdc VIEW_THREADS=4 $(LAYOUT) flow/views.tcl
+
+define view_corner
+VIEW_CORNER=$(1) $(VIEW_SESSION) > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+grep "^views:" $(VIEWS)/$(1).log
+endef
+
+.PHONY: views
+views: $(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds
+
+# The timing views are written from the func SDC without its driving cells,
+# which the model would count into every arc.
+$(VIEWS)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(SIGNED_OFF)/$(TOP).odb $(VIEWS)/func_model.sdc constraints/shift.sdc flow/views.tcl $(FLOW_COMMON)
+	$(call view_corner,slow_1p08V_125C)
+
+$(VIEWS)/$(TOP)_typ_1p20V_25C.lib $(VIEWS)/$(TOP)_typ_1p20V_25C.spef &: $(VIEWS)/$(TOP)_slow_1p08V_125C.lib
+	$(call view_corner,typ_1p20V_25C)
+
+$(VIEWS)/$(TOP)_fast_1p32V_m40C.lib $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef &: $(VIEWS)/$(TOP)_typ_1p20V_25C.lib
+	$(call view_corner,fast_1p32V_m40C)
+
+$(VIEWS)/$(TOP).v: $(SIGNED_OFF)/$(TOP).v
+	mkdir -p $(@D)
+	cp $< $@
+	grep -q "^module $(TOP) (" $@
+	echo "views: $(@F) module $(TOP), $$(grep -c '^ *sg13g2_' $@) cells, $$(grep -c '^ *RM_IHPSG13_' $@) SRAM macros"
+
+$(VIEWS)/$(TOP).gds: $(SIGNED_OFF)/$(TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
+	echo "views: $(@F) $$(stat -c %s $@) bytes, the GDS of make gds"

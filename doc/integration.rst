@@ -169,23 +169,42 @@ buffers and moves cells, on at most 3% of the instances. The RTL, floorplan,
 pins, macros, power grid and clock tree are the same in both, so the LEF view
 is one file for both steppings, and every other view belongs to one stepping.
 
+``make views`` writes the views of the signed-off database into
+``build/frer/views``. Each Liberty and SPEF pair is written in a session that
+has only its own corner loaded. The Liberty views are written from the
+``func`` constraints without their driving cells, so that the chip's own
+drivers are timed against them.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the full layout with the SRAM macros merged in
+     - ``frer.gds``
+     - the full layout with the SRAM macros merged in, as built by ``make gds``
    * - LEF
-     - outline, pins, obstructions and the keep-out opening
+     - ``frer.lef``
+     - outline, pins, obstructions and the keep-out opening on Metal1 to Metal5
    * - Liberty
+     - ``frer_slow_1p08V_125C.lib``, ``frer_typ_1p20V_25C.lib``,
+       ``frer_fast_1p32V_m40C.lib``
      - timing views at the slow, typical and fast corners, in ``func``
    * - netlist
-     - the final gate-level Verilog, scan chains included
+     - ``frer.v``
+     - the final gate-level Verilog, scan chains, fill and SRAM macros included
    * - SPEF
-     - extracted parasitics at each corner
+     - ``frer_slow_1p08V_125C.spef``, ``frer_typ_1p20V_25C.spef``,
+       ``frer_fast_1p32V_m40C.spef``
+     - parasitics extracted from the routed wires with the platform's rules,
+       with the wire capacitance scaled to 112% at the slow corner and 88% at
+       the fast one, as sign-off times them
    * - SDC
-     - the block's constraints in ``func`` and ``shift``
+     - ``frer_func.sdc``, ``frer_shift.sdc``
+     - the block's constraints in ``func`` and ``shift``, written out after
+       they were read on the final layout, with the port delays referred to
+       a register's clock pin near the mean clock arrival
 
 The ECO is proved equivalent and signed off in every round, so the B
 stepping's netlist has the function and the scan chains of the A stepping.
