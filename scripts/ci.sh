@@ -27,6 +27,7 @@ step model-tests make -C model test PYTHON="${CI_PYTHON:-python3}"
 step flow make ci-flow
 step clock-groups make clock-groups clock-groups-negative
 step netlist-checks make verify verify-negative NETLIST_STAGE=final
+step views make views
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
