@@ -35,6 +35,7 @@ Figures are from the sign-off run recorded in `runs/signoff.csv` (commit
 | Cell area (no fill) | 1.7 mm2, estimate | 2.824 mm2 | sign-off placement |
 | Macro area | 13 macros | 1.213 mm2 | specification |
 | Outline | 1.4:1, 60% at the start | 2979.36 x 2128.14 um core, 60% after the scan swap | floorplan |
+| SRAM clock tap ahead of the registers | about 1 ns at slow | 0.998 ns slow, 0.420 ns fast | `make clock-groups` |
 | Static IR drop | <= 2% per rail | 0.06% (0.76 mV) | sign-off ir |
 | Power, workload | none | 173.7 mW | sign-off power |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
@@ -67,7 +68,8 @@ Open:
   cell count (190,000) is twice the requirements' 95,000 instances.
 * Global routing leaves 16 gcells over their adjusted capacity with free
   tracks, which the router accepts; the detailed route is clean.
-* The hand-off views (LEF, Liberty, SPEF, SDC) are not yet written by make.
+* The DRC ran without the kit's extra and density rules, and the stricter
+  antenna deck of the PDK was not run.
 
 ## Build and test
 
@@ -75,8 +77,11 @@ The test command is `make ci`. It runs the function part of the sign-off
 (lock, design, bench, mutants, coverage), the tests of the reference model,
 the flow at full size through detailed routing and the GDS with the floorplan
 check and its failing case, the early sign-off on the placed layout and the
-slack gate, and the equivalence, scan shift and four-state checks on the final
-netlist with their failing cases. It takes about 20 minutes on 15 cores.
+slack gate, the clock-group check, the equivalence, scan shift and
+four-state checks on the final netlist with their failing cases, and the
+hand-off views. It takes about 15 minutes on 15 cores. `make views` writes
+the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC per mode,
+GDS) of the final layout into `build/frer/views/`.
 `make signoff` rebuilds the layout and runs the whole sign-off (about 27
 minutes and 30 GB) and the project's own checks. `make model` runs the
 protocol models (outside CI, needs the `rumur` package).
