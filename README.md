@@ -69,7 +69,7 @@ Open:
 * Global routing leaves 16 gcells over their adjusted capacity with free
   tracks, which the router accepts; the detailed route is clean.
 * The DRC ran without the kit's extra and density rules, and the stricter
-  antenna deck of the PDK was not run.
+  antenna check of the sign-off notes (a copy of the kit's antenna deck) was not run.
 
 ## Build and test
 
