@@ -44,7 +44,7 @@
     "inc": [],
     "data": [
       "tests/cases/recovery.txt",
-      "tests/cases/model_counterexamples.txt"
+      "tests/cases/counterexamples.txt"
     ],
     "seconds": 40,
     "plusargs": [
@@ -58,7 +58,7 @@
       "+test=resets",
       "+test=resets +parity=1",
       "+test=reset_transfer +parity=1",
-      "+test=case +case=tests/cases/model_counterexamples.txt"
+      "+test=case +case=tests/cases/counterexamples.txt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -160,7 +160,7 @@ Runs
        numbers of the generator are 0 and the stream has its initial words.
      - R4, S3, S4
 
-The run ``case +case=tests/cases/model_counterexamples.txt`` replays the
+The run ``case +case=tests/cases/counterexamples.txt`` replays the
 counterexamples of the protocol models (models chapter) as exact single-lane
 cases: the restart from 20 to 0 outside the window, a timeout followed by
 frames 1 and 0 in reverse order, a restart from 3 to 0 inside the window
