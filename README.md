@@ -20,7 +20,9 @@ by `make picture-final` and scaled to 800 pixels.
 ## Targets and results
 
 Figures are from the sign-off run recorded in `runs/signoff.csv` (commit
-4590d04, SIGNOFF PASS, 29 checks passed) unless the source says otherwise.
+4590d04, SIGNOFF PASS) unless the source says otherwise. `make signoff` at
+commit 2e2dc23 rebuilt the layout and gave SIGNOFF PASS with the same figures
+(30 checks passed, the record check among them; `runs/signoff-2e2dc23.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
