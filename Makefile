@@ -213,7 +213,7 @@ signoff:
 	$(MAKE) gds check slack
 	$(MAKE) eco
 	$(MAKE) views
-	$(MAKE) -j2 signoff-runs antenna-strict
+	$(MAKE) -j2 signoff-runs antenna-strict-all
 	$(MAKE) verify NETLIST_STAGE=final
 	$(MAKE) verify-eco
 	$(MAKE) clock-groups
@@ -373,6 +373,17 @@ antenna-strict:
 	@test -f $(ANTENNA_GDS) || { echo "antenna_strict: FAIL, no GDS $(ANTENNA_GDS)"; exit 1; }
 	scripts/antenna_strict.sh $(ANTENNA_GDS) $(TOP) $(ANTENNA_DIR)
 
+# the B stepping's GDS, whose ECO rounds rewire nets
+.PHONY: antenna-strict-eco antenna-strict-all
+antenna-strict-eco:
+	$(MAKE) antenna-strict ANTENNA_GDS=$(ECO_FINAL)/$(TOP).gds ANTENNA_DIR=$(BUILD)/antenna_eco
+
+# both GDS, one after the other, so that the two fit in memory beside a
+# sign-off run
+antenna-strict-all:
+	$(MAKE) antenna-strict
+	$(MAKE) antenna-strict-eco
+
 # an inverter whose input gate hangs on a long wire without a diode must fail
 antenna-strict-negative:
 	@mkdir -p $(ANTENNA_DIR)/fault
@@ -382,6 +393,23 @@ antenna-strict-negative:
 	    cat $(ANTENNA_DIR)/fault/check.log; echo "antenna_strict passed a faulty layout"; exit 1; fi
 	@grep "antenna_strict:" $(ANTENNA_DIR)/fault/check.log
 	@echo "antenna_strict failed on the faulty layout, as it must"
+
+# the kit's whole DRC deck, its extra rules included, on each level's GDS with
+# sign-off's drc alone (signoff/frer_decks.toml), over an hour a level; time and
+# memory are written beside each run's folder
+# The layout is read as it stands: these rules never start the flow.
+.PHONY: drc-full drc-full-eco
+drc-full:
+	@test -f $(BUILD)/final/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(BUILD)/final/$(TOP).gds"; exit 1; }
+	@mkdir -p build/signoff
+	/usr/bin/time -v -o build/signoff/drc_full.time signoff run signoff/frer_decks.toml --only drc \
+	    -D build=$(BUILD) -D stage=final --out build/signoff/drc_full
+
+drc-full-eco:
+	@test -f $(ECO_FINAL)/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(ECO_FINAL)/$(TOP).gds"; exit 1; }
+	@mkdir -p build/signoff
+	/usr/bin/time -v -o build/signoff/drc_full_eco.time signoff run signoff/frer_decks.toml --only drc \
+	    -D build=$(BUILD) -D stage=eco/round$(ECO_LAST) --out build/signoff/drc_full_eco
 
 # the gcells that global routing leaves over their adjusted capacity, on the
 # routed layout

@@ -17,3 +17,8 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the kit's extra DRC rules are left out here, as in a release run above 10,000
+# cells; signoff/frer_decks.toml runs them on this level's GDS (make drc-full)
+[decks]
+extra_rules = false

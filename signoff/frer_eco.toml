@@ -36,3 +36,8 @@ reason = "the ECO rounds only resize cells, add or remove buffers and move cells
 # the workload at the B stepping's clock
 [power]
 workload = "test=workload +period_ns=6.154"
+
+# the kit's extra DRC rules are left out here, as in a release run above 10,000
+# cells; signoff/frer_decks.toml runs them on this level's GDS (make drc-full)
+[decks]
+extra_rules = false
