@@ -420,3 +420,112 @@ congestion-picture:
 	    QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) scripts/congestion_picture.tcl > $(BUILD)/route/congestion_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/route/congestion_picture.log; exit 1; }
 	grep "^congestion:" $(BUILD)/route/congestion_picture.log
+
+# Fill and timing, on copies of the released layouts (doc/integration.rst,
+# "Antennas and fill"); none of these changes a layout.
+# FILL_LEVEL=final is the base, FILL_LEVEL=eco/round1 the B stepping.
+FILL_LEVEL ?= final
+FILL_NAME ?= fill
+FILL_ENV ?=
+FILL_PERIOD = $(if $(filter final,$(FILL_LEVEL)),6.4,$(ECO_PERIOD))
+FILLCHECK := build/fillcheck
+SLOW_CORNER := slow_1p08V_125C
+FAST_CORNER := fast_1p32V_m40C
+.PHONY: fill-extract fill-kit fill-copy fill-timing fill-sensitivity fill-gds fill-drc fill-gds-negative fill-parasitics
+
+# Copies of the level's DEF with metal fill, each extracted as the flow
+# extracts the layout and compared net by net with the layout's own slow SPEF.
+# fill-extract: the layout tool's density fill (the platform's fill rules),
+# held as fill (FILL_NAME=fill) and the same shapes drawn as VSS special wiring
+# (FILL_NAME=vss), which the extraction reads as grounded metal.
+# fill-kit: the kit's own metal fill (scripts/fill_gds.sh without the Activ
+# step, which adds no metal), drawn as VSS special wiring (FILL_NAME=kitvss).
+# Each grounded copy is timed at both corners.
+fill-extract:
+	$(MAKE) fill-copy FILL_NAME=fill FILL_ENV=FILL_AS=fill
+	$(MAKE) fill-copy FILL_NAME=vss FILL_ENV=FILL_AS=vss
+	$(MAKE) fill-timing FILL_NAME=vss
+
+fill-kit:
+	@test -f $(BUILD)/$(FILL_LEVEL)/$(TOP).gds || { echo "fill-kit: FAIL, no GDS $(BUILD)/$(FILL_LEVEL)/$(TOP).gds"; exit 1; }
+	mkdir -p $(FILLCHECK)/kitmetal/$(FILL_LEVEL)
+	FILL_SKIP=no_activ scripts/fill_gds.sh $(BUILD)/$(FILL_LEVEL)/$(TOP).gds $(TOP) $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/$(TOP).gds \
+	    > $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/fill_gds.log 2>&1 || { tail -20 $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/fill_gds.log; exit 1; }
+	grep "^fill_gds:" $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/fill_gds.log
+	scripts/fill_rects.py $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/$(TOP).gds $(TOP) $(FILLCHECK)/kitmetal/$(FILL_LEVEL)/rects.txt
+	$(MAKE) fill-copy FILL_NAME=kitvss FILL_ENV="FILL_AS=vss FILL_RECTS=$(FILLCHECK)/kitmetal/$(FILL_LEVEL)/rects.txt"
+	$(MAKE) fill-timing FILL_NAME=kitvss
+
+fill-copy:
+	@test -f $(BUILD)/$(FILL_LEVEL)/$(TOP).def || { echo "fill-copy: FAIL, no DEF $(BUILD)/$(FILL_LEVEL)/$(TOP).def"; exit 1; }
+	mkdir -p $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)
+	$(STAGE_ENV) FILL_STAGE=$(FILL_LEVEL) FILL_OUT=$(FILLCHECK)/$(FILL_NAME) $(FILL_ENV) $(LAYOUT) flow/fill_copy.tcl \
+	    > $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/fill.log 2>&1 || { tail -20 $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/fill.log; exit 1; }
+	grep "^fill:" $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/fill.log
+	FLOW_BUILD=$(FILLCHECK)/$(FILL_NAME) EXTRACT_STAGE=$(FILL_LEVEL) $(OPEN_ROAD) flow/extract.tcl \
+	    > $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/extract.log 2>&1 || { tail -20 $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/extract.log; exit 1; }
+	grep "^extract:" $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/extract.log
+	scripts/spef_compare.py $(BUILD)/$(FILL_LEVEL)/$(TOP).$(SLOW_CORNER).spef \
+	    $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/$(TOP).$(SLOW_CORNER).spef > $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/compare_slow.txt
+	head -8 $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/compare_slow.txt
+
+fill-timing:
+	set -e; for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    FLOW_BUILD=$(FILLCHECK)/$(FILL_NAME) FLOW_THREADS=4 CLK_PERIOD=$(FILL_PERIOD) TIMING_STAGE=$(FILL_LEVEL) TIMING_CORNER=$$corner \
+	        $(OPEN_ROAD) flow/corner_timing.tcl > $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/timing_$$corner.log; exit 1; }; \
+	    echo "fill-timing: $(FILL_NAME), $(FILL_LEVEL), $$corner:"; \
+	    cat $(FILLCHECK)/$(FILL_NAME)/$(FILL_LEVEL)/timing_$(FILL_PERIOD)/$$corner/summary.rpt; \
+	done
+
+# the rise of wire capacitance beyond the slow corner's at which setup slack
+# reaches zero, and the fall beyond the fast corner's at which hold does
+fill-sensitivity:
+	scripts/fill_sensitivity.py --build $(BUILD) --stage $(FILL_LEVEL) --corner $(SLOW_CORNER) --check setup \
+	    --period $(FILL_PERIOD) --out $(FILLCHECK)/sensitivity/$(FILL_LEVEL)/setup
+	scripts/fill_sensitivity.py --build $(BUILD) --stage $(FILL_LEVEL) --corner $(FAST_CORNER) --check hold \
+	    --period $(FILL_PERIOD) --out $(FILLCHECK)/sensitivity/$(FILL_LEVEL)/hold
+
+# the level's GDS filled by the kit's own fill script inside a seal ring, as a
+# chip fills it (scripts/fill_gds.sh), then sign-off's drc with the density
+# rules on that copy (signoff/frer_fill.toml); the kit's Activ step alone can
+# take over half an hour and about 14 GB
+fill-gds:
+	@mkdir -p $(BUILD)/fill/$(FILL_LEVEL)
+	/usr/bin/time -v -o $(BUILD)/fill/$(FILL_LEVEL)/fill_gds.time \
+	    scripts/fill_gds.sh $(BUILD)/$(FILL_LEVEL)/$(TOP).gds $(TOP) $(BUILD)/fill/$(FILL_LEVEL)/$(TOP).gds
+
+fill-drc:
+	@test -f $(BUILD)/fill/$(FILL_LEVEL)/$(TOP).gds || { echo "fill-drc: FAIL, no filled GDS (make fill-gds FILL_LEVEL=$(FILL_LEVEL))"; exit 1; }
+	@mkdir -p build/signoff
+	/usr/bin/time -v -o build/signoff/fill_drc_$(subst /,_,$(FILL_LEVEL)).time signoff run signoff/frer_fill.toml --only drc \
+	    -D build=$(BUILD) -D stage=$(FILL_LEVEL) --out build/signoff/fill_drc_$(subst /,_,$(FILL_LEVEL))
+
+# the fill script's wrapper and the fill list must fail where the kit's script
+# draws no fill
+fill-gds-negative:
+	@mkdir -p $(FILLCHECK)/negative
+	@if FILL_SKIP="no_activ no_metal no_topmetal" scripts/fill_gds.sh $(BUILD)/final/$(TOP).gds $(TOP) \
+	    $(FILLCHECK)/negative/$(TOP).gds > $(FILLCHECK)/negative/check.log 2>&1; then \
+	    cat $(FILLCHECK)/negative/check.log; echo "fill_gds passed a GDS without fill"; exit 1; fi
+	@grep "FAIL" $(FILLCHECK)/negative/check.log
+	@echo "fill_gds failed on a GDS without fill, as it must"
+	@if scripts/fill_rects.py $(BUILD)/final/$(TOP).gds $(TOP) $(FILLCHECK)/negative/rects.txt > $(FILLCHECK)/negative/rects.log 2>&1; then \
+	    cat $(FILLCHECK)/negative/rects.log; echo "fill_rects passed a GDS without fill"; exit 1; fi
+	@grep "FAIL" $(FILLCHECK)/negative/rects.log
+	@echo "fill_rects failed on a GDS without fill, as it must"
+
+# sign-off's own extraction of the copy that holds the density fill as fill
+# (make fill-extract first), compared net by net with the level's release run
+FILL_SIGNOFF_CONFIG = $(if $(filter final,$(FILL_LEVEL)),signoff/frer.toml,signoff/frer_eco.toml)
+FILL_SIGNOFF_RUN = $(if $(filter final,$(FILL_LEVEL)),full,full_eco)
+fill-parasitics:
+	@test -f $(FILLCHECK)/fill/$(FILL_LEVEL)/$(TOP).def || { echo "fill-parasitics: FAIL, no filled DEF (make fill-extract)"; exit 1; }
+	@test -f build/signoff/$(FILL_SIGNOFF_RUN)/parasitics/$(SLOW_CORNER).spef || { echo "fill-parasitics: FAIL, no sign-off run build/signoff/$(FILL_SIGNOFF_RUN)"; exit 1; }
+	ln -sfn $(abspath $(BUILD)/synth) $(FILLCHECK)/fill/synth
+	ln -sfn $(abspath $(BUILD)/$(FILL_LEVEL)/$(TOP).gds) $(FILLCHECK)/fill/$(FILL_LEVEL)/$(TOP).gds
+	signoff run $(FILL_SIGNOFF_CONFIG) --only parasitics -D build=$(FILLCHECK)/fill $(if $(filter final,$(FILL_LEVEL)),,-D stage=$(FILL_LEVEL)) \
+	    --out build/signoff/fill_parasitics_$(subst /,_,$(FILL_LEVEL))
+	grep -H -m1 "^FILLS" build/signoff/fill_parasitics_$(subst /,_,$(FILL_LEVEL))/layout/*.def
+	scripts/spef_compare.py build/signoff/$(FILL_SIGNOFF_RUN)/parasitics/$(SLOW_CORNER).spef \
+	    build/signoff/fill_parasitics_$(subst /,_,$(FILL_LEVEL))/parasitics/$(SLOW_CORNER).spef | head -4

@@ -32,6 +32,7 @@ step eco-netlist-checks make verify-eco
 step equivalence signoff run signoff/frer.toml --only equiv,rtl --out build/signoff/ci-logic
 step eco-equivalence signoff run signoff/frer_eco.toml --only equiv,rtl,frozen --out build/signoff/ci-logic-eco
 step views make views
+step fill-negative make fill-gds-negative
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
