@@ -127,15 +127,27 @@ early: $(BUILD)/place/$(TOP).odb
 # timing ECO rounds at 162.5 MHz, each from the routed database of the one
 # before and round 1 from the base
 ECO_PERIOD := 6.154
-ECO_LAST := 1
+ECO_LAST := 2
 ECO_STAGES := $(foreach round,$(shell seq 1 $(ECO_LAST)),eco/round$(round))
 ECO_FINAL := $(BUILD)/eco/round$(ECO_LAST)
 eco_start = $(if $(filter 1,$(1)),final,eco/round$(shell expr $(1) - 1))
+# ECO_SCALE_N: round N repairs setup on its start's slow extraction with every
+# wire capacitance multiplied by this factor, a margin for the chip's metal
+# fill. Round 2 gives the B stepping the rise that the base takes (+6.1%
+# before its setup slack reaches zero; runs/fill.rst).
+ECO_SCALE_2 := 1.06
+eco_scaled = $(BUILD)/eco/round$(1)_input/$(TOP).slow_1p08V_125C.spef
 
 define eco_round
-$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef flow/eco.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
+ifneq ($(ECO_SCALE_$(1)),)
+$(call eco_scaled,$(1)): $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef
 	mkdir -p $$(@D)
-	$$(STAGE_ENV) CLK_PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) $$(LAYOUT) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
+	awk -v f=$(ECO_SCALE_$(1)) 'NR < 200 && /^\*C_UNIT / { $$$$2 = $$$$2 * f; n++ } { print } END { if (n != 1) exit 1 }' $$< > $$@
+	grep -m1 "^\*C_UNIT" $$@
+endif
+$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef $(if $(ECO_SCALE_$(1)),$(call eco_scaled,$(1))) flow/eco.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
+	mkdir -p $$(@D)
+	$$(STAGE_ENV) CLK_PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) $(if $(ECO_SCALE_$(1)),ECO_SLOW_SPEF=$(call eco_scaled,$(1))) $$(LAYOUT) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
 	grep -E "^(eco|scan):" $$(@D)/eco.log
 
 $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/eco/round$(1)/$(TOP).$(corner).spef) &: $(BUILD)/eco/round$(1)/$(TOP).odb flow/extract.tcl flow/spef.tcl
@@ -423,7 +435,7 @@ congestion-picture:
 
 # Fill and timing, on copies of the released layouts (doc/integration.rst,
 # "Antennas and fill"); none of these changes a layout.
-# FILL_LEVEL=final is the base, FILL_LEVEL=eco/round1 the B stepping.
+# FILL_LEVEL=final is the base, FILL_LEVEL=eco/round2 the B stepping.
 FILL_LEVEL ?= final
 FILL_NAME ?= fill
 FILL_ENV ?=

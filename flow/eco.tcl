@@ -7,7 +7,11 @@ set start [expr {$round == 1 ? "final" : "eco/round[expr {$round - 1}]"}]
 # both corners, each on the start's extraction as sign-off reads it
 load_stage $start {slow fast}
 set block [ord::get_db_block]
-read_spef -corner slow $build_root/$start/$design.slow_1p08V_125C.spef
+# ECO_SLOW_SPEF: a round that repairs for a margin reads its start's slow
+# extraction with every wire capacitance raised (the Makefile's ECO_SCALE_N)
+set slow_spef [expr {[info exists ::env(ECO_SLOW_SPEF)] ? $::env(ECO_SLOW_SPEF) : "$build_root/$start/$design.slow_1p08V_125C.spef"}]
+puts "eco: slow corner read from $slow_spef"
+read_spef -corner slow $slow_spef
 read_spef -corner fast $build_root/$start/$design.fast_1p32V_m40C.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -5,7 +5,7 @@ design = "design.json"
 # -D stage=eco/roundN signs off another round, -D stage=final the base at this clock
 [vars]
 build = "build/frer"
-stage = "eco/round1"
+stage = "eco/round2"
 
 [files]
 synth = "$build/synth/frer.v"
