@@ -507,11 +507,15 @@ fill-gds:
 	/usr/bin/time -v -o $(BUILD)/fill/$(FILL_LEVEL)/fill_gds.time \
 	    scripts/fill_gds.sh $(BUILD)/$(FILL_LEVEL)/$(TOP).gds $(TOP) $(BUILD)/fill/$(FILL_LEVEL)/$(TOP).gds
 
+# FILL_GDS_DIR=$(FILLCHECK)/kitmetal checks the copy with the kit's metal fill
+# alone (make fill-kit), in build/signoff/fill_drc_kitmetal_LEVEL
+FILL_GDS_DIR ?= $(BUILD)/fill
+FILL_DRC_OUT = build/signoff/fill_drc_$(if $(filter $(BUILD)/fill,$(FILL_GDS_DIR)),,$(notdir $(FILL_GDS_DIR))_)$(subst /,_,$(FILL_LEVEL))
 fill-drc:
-	@test -f $(BUILD)/fill/$(FILL_LEVEL)/$(TOP).gds || { echo "fill-drc: FAIL, no filled GDS (make fill-gds FILL_LEVEL=$(FILL_LEVEL))"; exit 1; }
+	@test -f $(FILL_GDS_DIR)/$(FILL_LEVEL)/$(TOP).gds || { echo "fill-drc: FAIL, no filled GDS $(FILL_GDS_DIR)/$(FILL_LEVEL)/$(TOP).gds"; exit 1; }
 	@mkdir -p build/signoff
-	/usr/bin/time -v -o build/signoff/fill_drc_$(subst /,_,$(FILL_LEVEL)).time signoff run signoff/frer_fill.toml --only drc \
-	    -D build=$(BUILD) -D stage=$(FILL_LEVEL) --out build/signoff/fill_drc_$(subst /,_,$(FILL_LEVEL))
+	/usr/bin/time -v -o $(FILL_DRC_OUT).time signoff run signoff/frer_fill.toml --only drc \
+	    -D build=$(BUILD) -D stage=$(FILL_LEVEL) -D fill=$(FILL_GDS_DIR) --out $(FILL_DRC_OUT)
 
 # the fill script's wrapper and the fill list must fail where the kit's script
 # draws no fill

@@ -15,11 +15,14 @@ patience = 4
 [vars]
 build = "build/frer"
 stage = "final"
+# the folder of the filled copies: make fill-gds writes $build/fill, make
+# fill-kit (metal fill only) build/fillcheck/kitmetal
+fill = "build/frer/fill"
 
 [files]
 synth = "$build/synth/frer.v"
 def = "$build/$stage/frer.def"
-gds = "$build/fill/$stage/frer.gds"
+gds = "$fill/$stage/frer.gds"
 
 [decks]
 density = true
