@@ -133,7 +133,18 @@ Rounds
      - 0
      - 4 / 4
      - 0.003%
-     - see ``runs/release-1.0.rst``
+     - release 1.0, see ``runs/release-1.0.rst``
+   * - 2
+     - 72 cells resized (71 up, 1 down; 10 of them moved by legalization),
+       repaired on round 1's slow extraction with every wire capacitance
+       raised by 6%, a margin for the chip's metal fill (``runs/fill.rst``);
+       no buffer, no hold cell
+     - +0.148 / 0 ns
+     - +0.115 ns
+     - 0
+     - 72 / 76
+     - 0.053%
+     - release 1.0.1, see ``runs/release-1.0.1.rst``
 
 The figures of round 1 are the flow's corner timing of the round, which
 sign-off read the same (+0.053011 ns setup, +0.115345 ns hold in its run on
@@ -153,6 +164,43 @@ cells are marked in ``runs/layout.png``::
         1       0       0       4       0       4          4    0.003
     eco count: PASS, 4 of 144111 base instances changed in 1 round (0.003 %, limit 3.0 %)
 
-One round closed, so no second round was made. The first round's setup slack
-leaves 0.053 ns at 6.154 ns, and the stricter antenna deck was not run on its
-GDS (the router's and sign-off's antenna checks passed).
+Round 1 closed timing with 0.053 ns to spare at the slow corner, and release
+1.0 handed it over.
+
+Round 2: a margin for metal fill
+--------------------------------
+
+The block has no metal fill, and neither the flow's extraction nor
+sign-off's reads fill that the DEF holds (``runs/fill.rst``). On round 1,
+setup slack at slow reached zero with every wire capacitance raised by 2.41%
+beyond the corner's own scale, and the kit's metal fill, drawn into a copy of
+the base as grounded metal, took 0.057 ns from the base's slack (the
+platform's density fill, 0.069 ns). Round 1 could not be shown to take the
+chip's fill, so round 2 restores the margin: it repairs setup on round 1's
+slow extraction with every wire capacitance multiplied by 1.06
+(``ECO_SCALE_2`` in the Makefile, ``ECO_SLOW_SPEF`` in ``flow/eco.tcl``),
+the rise that the base itself takes before its setup slack reaches zero
+(+6.10%). Hold is repaired on the fast extraction as it stands, since fill
+only adds capacitance. Everything else is round 1's recipe: sizes first, the
+0.05 ns setup margin for the new wires' estimates, no cell moves, no pin
+swaps.
+
+From ``make eco`` in the working build (round 2 took 5 min 55 s, 2.1 GB)::
+
+    eco: slow corner read from build/frer/eco/round2_input/frer.slow_1p08V_125C.spef
+    eco: round 2 starts at setup -0.080 ns, hold 0.114 ns, period 6.154 ns
+    eco: 72 cells added, resized or moved, 0 removed, 195 nets to route again
+    eco: 0 router violations, 0 antenna violations, 0 wiring faults
+    round   added removed resized   moved changed cumulative  share %
+        1       0       0       4       0       4          4    0.003
+        2       0       0      72      10      72         76    0.053
+    eco count: PASS, 76 of 144111 base instances changed in 2 rounds (0.053 %, limit 3.0 %)
+    physical frozen: PASS   (13 macros, 146,208 special wiring shapes, 2 supply pins)
+
+The -0.080 ns at the start is round 1 read with the raised capacitance; the
+repair's log counts 34 ends short of the margin there, resizes 72 instances
+(71 up, 1 down) and finds no hold end to mend. The
+round's own extraction, as sign-off reads the layout, then gives setup
++0.148 ns at slow and hold +0.115 ns at fast (``flow/corner_timing.tcl``),
+against +0.053 and +0.115 ns after round 1. Round 2 is the B stepping of
+release 1.0.1.

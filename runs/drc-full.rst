@@ -1,0 +1,92 @@
+The kit's whole DRC deck
+========================
+
+Every whole sign-off run of both levels leaves the kit's extra rules out
+(``[decks] extra_rules = false`` in ``signoff/frer.toml`` and
+``signoff/frer_eco.toml``, which sign-off allows above 10,000 cells and notes
+on every run; a ``--release`` run leaves them out by itself). The extra rules
+run in sign-off's own drc from ``signoff/frer_decks.toml``, which includes the
+levels' common part and does not set them false, with ``patience = 4``:
+
+::
+
+    make drc-full       # signoff run signoff/frer_decks.toml --only drc -D stage=final
+    make drc-full-eco   # the same with -D stage=eco/round2
+
+Each target reads the level's DEF and GDS as they stand (it starts no flow
+stage) and writes GNU time's figures beside the run's folder
+(``build/signoff/drc_full.time``, ``drc_full_eco.time``).
+
+A stepping, base (``build/frer/final``)
+---------------------------------------
+
+Run of ``make drc-full`` on the base of commit c101f2e (GDS sha256
+``5a399256...``, DEF ``cedebeec...``, as sign-off's report names them):
+
+::
+
+    PASS  drc          3 of 3 items passed, 6089 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL frer_decks (not signed off): 1 passed; not run: ...
+
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules; markers in .../drc_full/drc
+
+No rule had a marker: every report database of the run (``front``,
+``back``, ``wells``, ``extra0`` to ``extra5``) holds its categories and no
+item. The density rules were not part of this run (see ``runs/fill.rst``).
+
+Time and memory. The run took 1 h 41 min 34 s of wall time. Sign-off runs
+the rule files as separate KLayout processes, up to four at a time; their
+own logs give these times (from each command file to the end of its log)
+and peak memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule file
+     - Minutes
+     - Peak memory (MB, KLayout's log)
+   * - extra0
+     - 94
+     - 7,565
+   * - extra1
+     - 15
+     - 1,965
+   * - extra2
+     - 32
+     - 2,627
+   * - extra3
+     - 30
+     - 3,367
+   * - extra4
+     - 45
+     - 4,758
+   * - extra5
+     - 17
+     - 5,205
+   * - front
+     - 13
+     - 5,433
+   * - back
+     - 14
+     - 4,484
+   * - wells
+     - 7
+     - 2,562
+
+GNU time gives 9.4 GB as the largest resident size of one process of the
+run. The machine's memory in use, read with ``free`` while four rule files
+ran at once beside sign-off's own process (about 4.4 GB), came to about 25 GB;
+that reading was taken by hand and is not part of the run's record. Two such
+runs at once do not fit in 48 GB: the first attempt to run both levels side
+by side left 400 MB free and the B stepping's run was stopped.
+
+B stepping (``build/frer/eco/round2``)
+--------------------------------------
+
+See the section "B stepping, round 2" below; the run on round 1's GDS was
+stopped after 55 minutes when round 2 (``runs/eco.rst``) replaced that layout,
+and its partial result is not counted.
