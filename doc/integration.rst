@@ -160,12 +160,56 @@ end on the block's pins are the chip's to check, with the block's GDS in
 place.
 
 The block has no metal fill. Its cells carry the kit's filler cells in every
-free site, but Metal1 to TopMetal2 are not filled, and the DRC ran without the
-density rules. The chip's fill must cover the block's area on every metal,
-keep the fill rules' distance to the block's wires and to its TopMetal1
-straps, and fill the keep-out together with the cells that the chip places
-there. The fill's capacitance is not in the block's timing views, which
-leaves the fill's own effect on the block's wires to the chip's timing.
+free site, but Metal1 to TopMetal2 are not filled. The chip's fill must cover
+the block's area on every metal, keep the fill rules' distance to the block's
+wires and to its TopMetal1 straps, and fill the keep-out together with the
+cells that the chip places there. The kit's own fill script, run over the
+block as a chip runs it, draws such a fill (``runs/fill.rst``).
+
+That fill does not bring the block within the kit's density rules on Metal1
+to Metal5. On a filled copy of the B stepping, sign-off's density rules
+measured 31.4% on Metal1 and 19.6 to 23.3% on Metal2 to Metal5, against a
+global minimum of 35%, and 24 to 33 of the 800 um windows on Metal2 to Metal5
+stayed under 25%; Activ, GatPoly, TopMetal1 and TopMetal2 passed. The kit's
+fill adds only 1.9 to 4.7% of the die on Metal1 to Metal5 around the block's
+wiring, so this is open on the block's side: a later release raises the
+block's own metal density.
+Until then, a chip that places this block cannot pass the density rules over
+it with the kit's fill alone.
+
+The fill's capacitance is in neither the block's timing views nor its
+sign-off: the extraction that both use leaves out fill that the database
+holds. What the chip's fill may cost is therefore given as a margin, from
+runs on copies of the released layouts (``runs/fill.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Setup slack at slow, no fill
+     - Rise of every signal wire's capacitance that the block takes before
+       setup slack at slow reaches zero (``make fill-sensitivity``)
+     - Setup slack at slow with the kit's metal fill drawn as grounded
+       metal (``make fill-kit``)
+   * - A, 6.4 ns
+     - +0.156 ns
+     - 6.10%
+     - +0.099 ns (wire capacitance +1.66%)
+   * - B, 6.154 ns
+     - +0.148 ns
+     - 8.02%
+     - +0.115 ns (wire capacitance +1.66%)
+
+The chip's fill may draw the kit's fill over the block as it stands: no
+keep-away and no density cap beyond the kit's fill rules is needed. Drawn as
+grounded metal, which adds more to a wire's capacitance than the floating
+fill that the kit draws, it leaves both steppings more than 0.06 ns of setup
+slack at the slow corner. A fill that adds more than the rise in the table to
+the block's wires, for example fill tied to a supply, or a denser fill than
+the kit's script draws, must be timed with the block's layout and that fill
+extracted together. Hold is not at risk from fill: hold slack at the fast
+corner stays above 0.05 ns on both steppings even with half the wire
+capacitance, and fill only adds capacitance.
 
 Keep-out
 --------
@@ -197,8 +241,13 @@ The chip receives two steppings of the block.
      - ``build/frer/views``
    * - B
      - 162.5 MHz (6.154 ns, CSR 12.308 ns)
-     - the base after the timing ECO, ``build/frer/eco/round1``
+     - the base after the timing ECO, ``build/frer/eco/round2``
      - ``build/frer/views_eco``
+
+From release 1.0.1 on, the B stepping is the second ECO round, which resized
+72 more cells to leave a margin for the chip's metal fill; release 1.0 handed
+over the first round. The two rounds together change 76 of the base's
+instances.
 
 The ECO only resizes, buffers and moves cells, on at most 3% of the
 instances. The RTL, floorplan, pins, macros, power grid and clock tree are the

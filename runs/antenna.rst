@@ -26,9 +26,19 @@ Runs
    * - the signed-off base (layout-9 of ``runs/runs.csv``)
      - 31 categories read, 0 markers, PASS
      - 45:00, with a sign-off beside it
+   * - the B stepping, ECO round 2 (``make antenna-strict-eco``, working
+       build of commit 56999bd, whose DEF equals that of the clean checkout
+       of release 1.0.1)
+     - 31 categories read, 0 markers, PASS
+     - 43:17, 6.73 GB
    * - ``tests/cases/antenna_fault.py`` (``make antenna-strict-negative``)
      - FAIL, 2 gates over the allowed ratio of 220
      - 7 s
+
+The B stepping of release 1.0 (ECO round 1) never had a finished run of the
+stricter deck: its runs were stopped twice to leave memory to other runs,
+and round 2 then replaced that layout. ``make signoff`` runs the deck on both
+GDS from release 1.0.1 on (``make antenna-strict-all``).
 
 The failing case holds four inverters: one whose gate hangs on 600 um of
 Metal2 and Metal3 (ratio 746), one with a diode beside it, one whose diode is

@@ -87,6 +87,56 @@ by side left 400 MB free and the B stepping's run was stopped.
 B stepping (``build/frer/eco/round2``)
 --------------------------------------
 
-See the section "B stepping, round 2" below; the run on round 1's GDS was
-stopped after 55 minutes when round 2 (``runs/eco.rst``) replaced that layout,
-and its partial result is not counted.
+Run of ``make drc-full-eco`` on ECO round 2 in the working build of commit
+56999bd (GDS sha256 ``812f54bd...``, DEF ``e76ebd50...``, as sign-off's report
+names them). The DEF is the same file as the clean checkout's of release
+1.0.1 (equal MD5 sums); the two GDS files differ in their bytes and were not
+compared shape by shape.
+
+::
+
+    PASS  drc          3 of 3 items passed, 6204 s
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules; markers in .../drc_full_eco/drc
+
+No report database of the run holds an item. Wall time 1 h 43 min 29 s; the
+largest process 9.4 GB (GNU time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule file
+     - Minutes
+     - Peak memory (MB, KLayout's log)
+   * - extra0
+     - 95
+     - 7,564
+   * - extra1
+     - 13
+     - 1,975
+   * - extra2
+     - 30
+     - 2,738
+   * - extra3
+     - 30
+     - 3,483
+   * - extra4
+     - 42
+     - 4,870
+   * - extra5
+     - 18
+     - 5,205
+   * - front
+     - 14
+     - 5,434
+   * - back
+     - 14
+     - 4,485
+   * - wells
+     - 8
+     - 2,624
+
+A run on round 1's GDS was stopped after about half an hour, when round 2
+(``runs/eco.rst``) replaced that layout; its partial result is not counted.
+Release 1.0's B stepping (round 1) therefore never had the extra rules run.

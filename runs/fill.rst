@@ -1,0 +1,280 @@
+Fill and timing
+===============
+
+The block is delivered without metal fill: its free sites hold the kit's
+filler cells, but nothing fills Metal1 to TopMetal2, and the timing of both
+steppings was closed on an extraction without fill. The chip fills the whole
+die with the kit's fill script. These runs bound what that fill does to the
+block, on copies of the released layouts; none of them changes a layout. All
+figures come from runs in the working build of commits 275f298 and 56999bd
+(the base of release 1.0, unchanged since, and the B stepping's ECO round 2),
+whose DEFs are the same files as the clean checkout's of release 1.0.1
+(equal MD5 sums).
+
+Does the extraction read fill that the DEF holds?
+-------------------------------------------------
+
+``make fill-extract`` draws the layout tool's density fill with the
+platform's fill rules into a copy of the level's DEF (``flow/fill_copy.tcl``),
+extracts the copy as the flow extracts the layout (``flow/extract.tcl``:
+OpenRCX from the DEF with the kit's rules, which is also sign-off's
+extraction), and compares it net by net with the layout's own slow SPEF
+(``scripts/spef_compare.py``). The base's copy holds 283,432 fill shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Share of the die
+   * - Metal1
+     - 8,532
+     - 1.32%
+   * - Metal2
+     - 27,491
+     - 4.26%
+   * - Metal3
+     - 30,361
+     - 4.71%
+   * - Metal4
+     - 44,312
+     - 6.87%
+   * - Metal5
+     - 79,457
+     - 12.32%
+   * - TopMetal1
+     - 32,365
+     - 25.08%
+   * - TopMetal2
+     - 60,914
+     - 47.21%
+
+::
+
+    spef_compare: 145082 nets, wire capacitance 1937.019 pF and 1937.019 pF (+0.000%)
+    spef_compare: 0 nets differ by more than 0.01 fF; the body after the header is the same
+
+The B stepping's copy (283,420 shapes) gave the same: 0 nets differ. The
+same shapes drawn as special wiring of VSS instead (``FILL_AS=vss``), so that
+they are grounded metal, are read:
+
+::
+
+    spef_compare: 145082 nets, wire capacitance 1937.019 pF and 1989.955 pF (+2.733%)
+    spef_compare: 94138 nets differ by more than 0.01 fF; the body after the header is not the same
+    spef_compare:     +33.024 fF ( +14.6%) net49114
+
+So the extraction is able to see metal there, and leaves out what the DEF
+holds as fill. Sign-off's own extraction was run on a copy with fill as well
+(``make fill-parasitics``, ``signoff run ... --only parasitics`` on the copy):
+see the section "Sign-off's extraction" below. Neither extraction counts fill,
+so the timing views and every slack of the block hold no fill capacitance, and
+the fill's effect was measured as below.
+
+Sensitivity to wire capacitance
+-------------------------------
+
+``make fill-sensitivity`` (``scripts/fill_sensitivity.py``) times the level's
+own corner extraction again with every wire capacitance of the SPEF scaled by
+one factor beyond the corner's scale (the ``*C_UNIT`` of the header: 1.12 at
+slow, 0.88 at fast), with the flow's corner timing, which agrees with
+sign-off's to a picosecond (``runs/correlation.rst``). It widens a bracket in
+steps of 5, 10, 20, 35 and 50% and narrows it by false position to within a
+picosecond. One timing run takes about 100 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Setup WNS at slow
+     - Rise at which setup WNS reaches zero
+     - Hold WNS at fast
+     - Hold WNS at fast, 50% less wire capacitance
+   * - A, base, 6.4 ns
+     - +0.156 ns
+     - +6.10%
+     - +0.115 ns
+     - +0.054 ns (no zero within the search)
+   * - B, ECO round 1, 6.154 ns (release 1.0)
+     - +0.053 ns
+     - +2.41%
+     - +0.115 ns
+     - +0.054 ns (no zero within the search)
+   * - B, ECO round 2, 6.154 ns (release 1.0.1)
+     - +0.148 ns
+     - +8.02%
+     - +0.115 ns
+     - see below
+
+Fill only adds capacitance, so the fall that hold is measured against is the
+extraction's own error, not fill: hold keeps more than 0.05 ns with half the
+wire capacitance on both steppings.
+
+Fill drawn as grounded metal
+----------------------------
+
+Floating fill, which is what the kit's script draws, cannot be extracted here
+(the extraction leaves fill out). The same shapes tied to VSS are read, and
+are taken as the bound: a floating shape couples a wire to the next one in
+series through itself, which adds less to the wire's total capacitance than
+the same shape tied to ground. That is the usual engineering assumption and
+was not measured here.
+
+Two fills were drawn as grounded metal: the platform's density fill above,
+and the kit's own metal fill (``make fill-kit``: ``scripts/fill_gds.sh`` runs
+the kit's fill script on the GDS without its Activ and GatPoly step, which
+adds no metal, ``scripts/fill_rects.py`` lists its shapes inside the die, and
+``flow/fill_copy.tcl`` draws them as VSS wiring into a copy of the DEF). The
+kit's metal fill of the base holds 406,059 shapes: Metal1 1.86%, Metal2
+4.53%, Metal3 2.75%, Metal4 4.65%, Metal5 4.50%, TopMetal1 19.38%, TopMetal2
+47.57% of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping, fill as grounded metal
+     - Wire capacitance at slow
+     - Setup WNS at slow
+     - Hold WNS at fast
+   * - A, none
+     - 1937.019 pF
+     - +0.156 ns
+     - +0.115 ns
+   * - A, the platform's density fill
+     - +2.733%
+     - +0.087 ns
+     - +0.120 ns
+   * - A, the kit's metal fill
+     - +1.662%
+     - +0.099 ns
+     - +0.119 ns
+   * - B round 1, the platform's density fill
+     - +2.7% (copy of round 1)
+     - -0.001 ns (1 end)
+     - +0.120 ns
+   * - B round 2, none
+     - 1937.162 pF
+     - +0.148 ns
+     - +0.115 ns
+   * - B round 2, the platform's density fill
+     - +2.732%
+     - +0.067 ns
+     - +0.120 ns
+   * - B round 2, the kit's metal fill
+     - +1.662%
+     - +0.115 ns
+     - +0.119 ns
+
+The single largest rise on one net is +46.0 fF (+50.1%, the kit's fill, base).
+Release 1.0's B stepping (round 1) missed setup by 0.001 ns with the
+platform's fill grounded, so it could not be shown to take the chip's fill.
+ECO round 2 restores the margin (``runs/eco.rst``): it repairs setup with
+every wire capacitance raised by 6%, the rise that the base takes, and 72
+resized cells leave the B stepping +8.02% before its setup slack reaches
+zero.
+
+Sign-off's extraction
+---------------------
+
+``make fill-parasitics`` runs sign-off's parasitics check alone on the base's
+copy that holds the density fill as fill (``signoff run signoff/frer.toml
+--only parasitics -D build=build/fillcheck/fill``; PASS, 302 s). The layout
+that sign-off exports for its extraction keeps the fill (``FILLS 283432`` in
+its DEF), and its slow SPEF is the same as that of the base's own release
+run, in the working build, net by net::
+
+    spef_compare: 145082 nets, wire capacitance 1937.019 pF and 1937.019 pF (+0.000%)
+    spef_compare: 0 nets differ by more than 0.01 fF; the body after the header is the same
+
+Sign-off's extraction, like the flow's, leaves out fill that the database
+holds. It was run on the base's copy only; the B stepping's copy was read by
+the flow's extraction alone (above), which is the same OpenRCX extraction
+with the same rules.
+
+The kit's fill and the density rules
+------------------------------------
+
+``make fill-kit`` fills a copy of each level's GDS with the kit's fill script
+(``scripts/fill_gds.sh``): the kit's seal ring is drawn 60 um round the die
+and flattened into the design's top cell, the script fills inside it, and the
+ring and the fill that reaches outside the die are taken out again (the
+script places its fill cells in arrays, and arrays that cross the die's edge
+are split first). ``make fill-drc FILL_GDS_DIR=build/fillcheck/kitmetal``
+then runs sign-off's drc on the copy with the density rules
+(``signoff/frer_fill.toml``: ``density = true``, the extra rules left out).
+
+The kit's Activ and GatPoly step was not part of these copies. On the base's
+GDS it held 20.5 GB after 7 minutes and had not ended; it was stopped twice
+to leave memory to the release runs (once by a memory guard at 2.5 GB free,
+once by hand). The metal steps took 7 min 32 s and 3.5 GB for the base.
+
+B stepping, ECO round 2 (``build/fillcheck/kitmetal/eco/round2``; FAIL,
+2025 s): the copy matches the database (``gds/wires``, ``gds/cells`` pass),
+and the density deck measured, over the die, with the kit's metal fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density with fill
+     - Rule (global)
+     - Result
+   * - Activ
+     - 35.51%
+     - 35 to 55%
+     - pass (no Activ fill drawn)
+   * - GatPoly
+     - 21.51%
+     - at least 15%
+     - pass (no GatPoly fill drawn)
+   * - Metal1
+     - 31.37%
+     - 35 to 60%
+     - fail (M1.j)
+   * - Metal2
+     - 19.56%
+     - 35 to 60%
+     - fail (M2.j); 29 windows of 800 um under 25% (M2Fil.h)
+   * - Metal3
+     - 23.31%
+     - 35 to 60%
+     - fail (M3.j); 24 windows under 25% (M3Fil.h)
+   * - Metal4
+     - 21.72%
+     - 35 to 60%
+     - fail (M4.j); 24 windows under 25% (M4Fil.h)
+   * - Metal5
+     - 21.11%
+     - 35 to 60%
+     - fail (M5.j); 33 windows under 25% (M5Fil.h)
+   * - TopMetal1
+     - 32.50%
+     - 25 to 70%
+     - pass
+   * - TopMetal2
+     - 47.57% (fill alone)
+     - 25 to 70%
+     - pass
+
+The SRAMs' own shapes are in the checked copy (their bit cells are there),
+so the macros count with their metal. No rule of the main deck failed, so
+the fill that the kit's script draws is itself clean.
+
+The kit's fill does not bring the block within the density rules on Metal1
+to Metal5: it adds 1.9 to 4.7% of the die on those layers. The block's own
+wiring covers 15.0 to 20.6% of Metal2 to Metal5 (the density with fill less
+the fill's share) and is spread over the whole core; the likely cause, not
+measured here, is that it leaves few gaps as wide as the fill's cells and
+their spacing. This is the
+block's to mend, for example by supply stripes on Metal2 to Metal5 over the
+logic, or by metal fill that the block draws itself, in the gaps between its
+wires, before its final extraction. That needs a new base through the whole
+flow and a new ECO round, and is not done in release 1.0.1; it is listed as
+open.
+
+The base's run of the same check (``build/signoff/fill_drc_kitmetal_final``)
+did not finish: the kernel stopped one of its KLayout processes for memory
+(``klayout exited with -9`` in sign-off's report) while it ran beside the B
+stepping's run and the end of the full DRC, so sign-off reported an error,
+not a result. The base's metal differs from the B stepping's in the 195 nets
+that round 2 routed again; its own run is still to be made.
