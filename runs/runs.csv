@@ -31,3 +31,6 @@ layout-8,final,6.154,0.010,0.000,0.112,none,0,,same layout; an ECO round resized
 layout-9,final,6.4,0.156,0.000,0.115,none (3 gcells),0,,placement blockage of the keep-out widened to the gcell grid; 144111 instances without fill; the signed-off base
 layout-9,final,6.154,-0.090,-0.131,0.115,none,0,,same layout; 2 crossbar ends short
 eco-1,ECO round 1,6.154,0.053,0.000,0.115,none,0,,from layout-9: 4 cells resized (0.003%); the B stepping
+eco-2,ECO round 2,6.154,0.148,0.000,0.115,none,0,2865760,from eco-1: setup repaired with wire capacitance x1.06 at slow; 72 cells resized (76 in all, 0.053%); the B stepping of release 1.0.1
+eco-2 with the kit's metal fill as VSS,timing of a copy,6.154,0.115,0.000,0.119,not routed,not run,,copy of eco-2 with the kit's metal fill drawn as grounded wiring; wire capacitance +1.662% at slow
+layout-9 with the kit's metal fill as VSS,timing of a copy,6.4,0.099,0.000,0.119,not routed,not run,,copy of layout-9 with the kit's metal fill drawn as grounded wiring; wire capacitance +1.662% at slow
