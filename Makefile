@@ -221,11 +221,19 @@ ci:
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-runs
+# A whole sign-off run reaches about 40 GB of its own, so nothing large runs
+# beside it: the stricter antenna check runs before the sign-off runs, beside
+# the project's own checks (at release 1.0.1 it ran beside the ECO level's
+# sign-off run, which the kernel then stopped for memory).
 signoff:
 	$(MAKE) gds check slack
 	$(MAKE) eco
+	$(MAKE) -j2 antenna-strict-all signoff-checks
+	$(MAKE) signoff-runs
+
+.PHONY: signoff-checks
+signoff-checks:
 	$(MAKE) views
-	$(MAKE) -j2 signoff-runs antenna-strict-all
 	$(MAKE) verify NETLIST_STAGE=final
 	$(MAKE) verify-eco
 	$(MAKE) clock-groups
