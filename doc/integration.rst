@@ -167,7 +167,7 @@ cells that the chip places there. The kit's own fill script, run over the
 block as a chip runs it, draws such a fill (``runs/fill.rst``).
 
 That fill does not bring the block within the kit's density rules on Metal1
-to Metal5. On a filled copy of the B stepping, sign-off's density rules
+to Metal5. On filled copies of both steppings, sign-off's density rules
 measured 31.4% on Metal1 and 19.6 to 23.3% on Metal2 to Metal5, against a
 global minimum of 35%, and 24 to 33 of the 800 um windows on Metal2 to Metal5
 stayed under 25%; Activ, GatPoly, TopMetal1 and TopMetal2 passed. The kit's

@@ -272,9 +272,10 @@ wires, before its final extraction. That needs a new base through the whole
 flow and a new ECO round, and is not done in release 1.0.1; it is listed as
 open.
 
-The base's run of the same check (``build/signoff/fill_drc_kitmetal_final``)
-did not finish: the kernel stopped one of its KLayout processes for memory
-(``klayout exited with -9`` in sign-off's report) while it ran beside the B
-stepping's run and the end of the full DRC, so sign-off reported an error,
-not a result. The base's metal differs from the B stepping's in the 195 nets
-that round 2 routed again; its own run is still to be made.
+The base's first run of the same check did not finish: the kernel stopped
+one of its KLayout processes for memory while it ran beside the B stepping's
+run and the end of the full DRC (``klayout exited with -9``). Run again alone
+(FAIL, 2112 s), it gave the same failing rules with the same counts, and
+densities within 0.01 point of the B stepping's: Activ 35.50%, GatPoly
+21.50%, Metal1 31.36%, Metal2 19.56%, Metal3 23.31%, Metal4 21.72%, Metal5
+21.11%, TopMetal1 32.50%, TopMetal2 47.57%.

@@ -49,7 +49,7 @@ the source says otherwise. The base is the same layout as in release 1.0
 | Stricter antenna deck | ratio <= 220 | no marker | no marker | `make antenna-strict-all`, `runs/antenna.rst` |
 | Setup margin for the chip's metal fill: wire capacitance rise at slow before setup slack reaches zero | none | +6.10% | +8.02% | `make fill-sensitivity`, `runs/fill.rst` |
 | Setup at slow with the kit's metal fill drawn as grounded metal | none | +0.099 ns | +0.115 ns | `make fill-kit`, `runs/fill.rst` |
-| Density rules on a copy filled by the kit's fill script | the kit's rules, after fill | not finished: stopped by the kernel for memory | fails: Metal1 to Metal5 at 19.6 to 31.4% of the die (35% needed), 24 to 33 windows on Metal2 to Metal5 under 25% (open) | `make fill-drc`, `runs/fill.rst` |
+| Density rules on a copy filled by the kit's fill script | the kit's rules, after fill | fails: the same rules as the B stepping (open) | fails: Metal1 to Metal5 at 19.6 to 31.4% of the die (35% needed), 24 to 33 windows on Metal2 to Metal5 under 25% (open) | `make fill-drc`, `runs/fill.rst` |
 | Flow's timing against sign-off | within 25 ps | under 1 ps, slow and fast | under 1 ps, slow and fast | `runs/correlation.rst`, `runs/eco.rst` |
 | SRAM clock tap ahead of the registers | about 1 ns at slow | 1.040 ns slow, 0.392 ns fast | the same tree | `make clock-groups` at commit c101f2e |
 | Mutants caught | 85% and 70% | 28 of 30, 18 of 20 | the same | sign-off mutants |
@@ -133,15 +133,13 @@ Closed:
 
 Open:
 
-* Metal density: a copy of the B stepping filled by the kit's fill script
+* Metal density: copies of both steppings filled by the kit's fill script
   fails sign-off's density rules on Metal1 to Metal5 (19.6 to 31.4% of the
   die against a 35% minimum; 24 to 33 of the 800 um windows under 25% on
   Metal2 to Metal5). The kit's fill adds only 1.9 to 4.7% there; the block
   must raise its own metal density (supply stripes on Metal2 to Metal5, or
   its own fill between its wires), which needs a new base and ECO round
   (`runs/fill.rst`).
-* The base's density run did not finish (one KLayout process stopped by the
-  kernel for memory); its result is still to be made.
 * The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
   after 7 minutes, stopped for memory). Without it, Activ (35.51%) and
   GatPoly (21.51%) already meet the global rules and no Activ window failed.
