@@ -134,7 +134,7 @@ Closed:
 Open:
 
 * Metal density: copies of both steppings filled by the kit's fill script
-  fails sign-off's density rules on Metal1 to Metal5 (19.6 to 31.4% of the
+  fail sign-off's density rules on Metal1 to Metal5 (19.6 to 31.4% of the
   die against a 35% minimum; 24 to 33 of the 800 um windows under 25% on
   Metal2 to Metal5). The kit's fill adds only 1.9 to 4.7% there; the block
   must raise its own metal density (supply stripes on Metal2 to Metal5, or
