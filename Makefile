@@ -553,3 +553,19 @@ fill-parasitics:
 	grep -H -m1 "^FILLS" build/signoff/fill_parasitics_$(subst /,_,$(FILL_LEVEL))/layout/*.def
 	scripts/spef_compare.py build/signoff/$(FILL_SIGNOFF_RUN)/parasitics/$(SLOW_CORNER).spef \
 	    build/signoff/fill_parasitics_$(subst /,_,$(FILL_LEVEL))/parasitics/$(SLOW_CORNER).spef | head -4
+
+# power by kind and unit from sign-off's instance table (runs/power-*.rst);
+# POWER_TABLE names the table, POWER_LABEL the layout
+POWER_TABLE ?= build/signoff/full/power/instances.tsv
+POWER_LABEL ?= the base
+.PHONY: power-groups power-groups-negative
+power-groups:
+	python3 scripts/power_groups.py $(POWER_TABLE) --label "$(POWER_LABEL)"
+
+# a table with a figure that does not parse must stop the grouping
+power-groups-negative:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/power_groups.py tests/cases/power_groups_bad.tsv > $(BUILD)/power_groups_negative.log 2>&1; then \
+	    cat $(BUILD)/power_groups_negative.log; echo "power_groups passed a table with a figure that does not parse"; exit 1; fi
+	@cat $(BUILD)/power_groups_negative.log
+	@echo "power_groups failed on a bad table, as it must"
