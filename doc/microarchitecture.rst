@@ -162,7 +162,8 @@ Bank pipeline
      - macro access
    * - ``t + 4``
      - capture
-     - ``A_DOUT`` captured at the start of the cycle in plain registers,
+     - ``A_DOUT`` captured at the start of the cycle in registers behind
+       the stage's clock gate,
        row compares against the four older operations, one-hot select
        registered at the end
    * - ``t + 5``
@@ -230,6 +231,49 @@ registered and falls in the cycle that the command takes. After a core reset
 the generator writes 0 to its 256 rows on port B, one per cycle, and keeps
 ``seq_req_ready`` low and ``seq_init_done`` low until the last write is
 sampled.
+
+Clock gating
+------------
+
+Registers that hold their value in most cycles of the workload are clocked
+through a clock gate (``frer_icg``, the kit's gate with a test enable), and
+``scan_en`` opens every gate, so that every register shifts in ``shift``.
+Release 1.0 gated the lanes' queue entries and window slots, the verdict
+unit's slots and the banks' command read data. Release 1.1 adds the gates
+below, because sign-off's power report of release 1.0 showed the banks' 3,524
+free-running registers at 24.3 mW (6.9 uW each, against 0.73 uW for a gated
+lane register), the CSR block's 724 at 4.2 mW and the sequence generator's
+170 at 1.1 mW (``runs/power-1.0.1.rst``). In the workload each bank's
+pipeline carries an operation in about two cycles of three, the sequence
+generator carries none, and the CSR block's registers change on accesses and
+events only.
+
+* Bank pipeline, one gate per stage and bank: the read stage's fields load
+  with ``op_valid``, the capture stage's with ``read_valid``, the compute
+  stage's with ``capture_valid``, the result register's row and words with
+  ``compute_valid``, the three delayed copies with ``result_write``,
+  ``delay1_write`` and ``delay2_write``. No stage reads a field in a cycle
+  without an operation or a write: the bypass compares the rows of writes
+  only, the verdict fields are masked with the descriptor's valid, the
+  recovery writes and raises latent events only for a valid operation, and
+  port B writes the result words only with ``result_write``. The valids,
+  write flags, the one-hot select and the verdict registers stay on the
+  free clock.
+* Sequence generator, the same for its address, read, compute, result and
+  delayed stages, and the response fields, which load in a cycle with a
+  response and in the one after it, when they return to zero.
+* CSR block (``clk`` domain): the eight reason counters, each gated by a
+  verdict of its reason; the latent-event and tick-overrun counters by an
+  event; the configuration registers by a register write; the stream words
+  by the end of a copying stream command; the command fields by a command;
+  the sequence data register; and the read response. Each gate also opens in
+  reset for the registers with a synchronous reset, and the registers keep
+  their own load conditions, so that the gate only adds cycles in which they
+  hold.
+
+The gates change no value at any output: the locked testbench passes
+unchanged, and sign-off's logic checks prove the new netlists against the
+RTL.
 
 Clocks and resets
 -----------------

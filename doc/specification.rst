@@ -247,7 +247,12 @@ The modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` and
 ``scan_en`` high) the CSR gate and every clock gate are held open, the reset
 synchronizers are bypassed and the reset pins are held high, so every register
 shifts on ``clk`` at 25 MHz. The design has full scan in 16 chains. Clock
-gates (``frer_icg``) sit on every queue entry and on the other wide enables.
+gates (``frer_icg``) sit on every queue entry and on the other wide enables,
+on the fields of each stage of the bank and sequence generator pipelines,
+which load only in cycles that bring the stage an operation or a write, and
+on the CSR block's counters and registers that load only on an access, an
+event or a command (since release 1.1, for the workload's power; see the
+microarchitecture, section "Clock gating").
 
 Ports
 -----

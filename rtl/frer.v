@@ -243,6 +243,7 @@ module frer #(
     frer_seqgen u_seqgen (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .seq_req_valid(seq_req_valid),
         .seq_req_ready(seq_req_ready),
         .seq_req_stream(seq_req_stream),
@@ -264,6 +265,7 @@ module frer #(
         .csr_clk(csr_clk),
         .csr_rst_async_n(csr_rst_async_n),
         .csr_rst_sync_n(csr_rst_sync_n),
+        .scan_en(scan_en),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
         .s_axi_awaddr(s_axi_awaddr),

@@ -67,6 +67,14 @@ module frer_bank #(
 
     reg         cmd_issued;
 
+    // valids and write flags of the pipeline, on the free clock
+    reg         read_valid;
+    reg         capture_valid;
+    reg         compute_valid;
+    reg         result_write;
+    reg         delay1_write;
+    reg         delay2_write;
+
     // own request, a stream command ahead of a sweep visit
     wire cmd_request = cmd_valid & init_done & ~cmd_issued;
 
@@ -131,8 +139,30 @@ module frer_bank #(
         .wr_data (write_words[95:64])
     );
 
+    // Clock gates of the pipeline's fields. A stage's fields load only in a
+    // cycle that brings it an operation or a write, and hold otherwise, since
+    // nothing reads them in a cycle without one: the bypass compares the rows
+    // of writes only, the verdict masks its fields with the descriptor's
+    // valid, the recovery's writes and latent events need a valid operation,
+    // and port b writes result words only with result_write. The valids and
+    // write flags themselves stay on the free clock.
+    wire read_clk;
+    wire capture_clk;
+    wire compute_clk;
+    wire result_clk;
+    wire delay1_clk;
+    wire delay2_clk;
+    wire delay3_clk;
+
+    frer_icg u_read_gate (.clk(clk), .enable(op_valid), .test_enable(scan_en), .gated_clk(read_clk));
+    frer_icg u_capture_gate (.clk(clk), .enable(read_valid), .test_enable(scan_en), .gated_clk(capture_clk));
+    frer_icg u_compute_gate (.clk(clk), .enable(capture_valid), .test_enable(scan_en), .gated_clk(compute_clk));
+    frer_icg u_result_gate (.clk(clk), .enable(compute_valid), .test_enable(scan_en), .gated_clk(result_clk));
+    frer_icg u_delay1_gate (.clk(clk), .enable(result_write), .test_enable(scan_en), .gated_clk(delay1_clk));
+    frer_icg u_delay2_gate (.clk(clk), .enable(delay1_write), .test_enable(scan_en), .gated_clk(delay2_clk));
+    frer_icg u_delay3_gate (.clk(clk), .enable(delay2_write), .test_enable(scan_en), .gated_clk(delay3_clk));
+
     // read stage, rows are marked initialized at the address stage
-    reg         read_valid;
     reg         read_init;
     reg  [2:0]  read_kind;
     reg  [7:0]  read_row;
@@ -149,7 +179,7 @@ module frer_bank #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         read_kind <= op_kind;
         read_row  <= op_row;
         read_seq  <= op_seq;
@@ -157,7 +187,6 @@ module frer_bank #(
     end
 
     // capture stage
-    reg         capture_valid;
     reg         capture_init;
     reg  [2:0]  capture_kind;
     reg  [7:0]  capture_row;
@@ -175,7 +204,7 @@ module frer_bank #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge capture_clk) begin
         capture_kind  <= read_kind;
         capture_row   <= read_row;
         capture_seq   <= read_seq;
@@ -184,7 +213,6 @@ module frer_bank #(
     end
 
     // compute stage and the four older results
-    reg         compute_valid;
     reg         compute_init;
     reg  [2:0]  compute_kind;
     reg  [7:0]  compute_row;
@@ -193,13 +221,10 @@ module frer_bank #(
     reg  [95:0] compute_words;
     reg  [4:0]  compute_select;
 
-    reg         result_write;
     reg  [7:0]  result_row;
     reg  [95:0] result_words;
-    reg         delay1_write;
     reg  [7:0]  delay1_row;
     reg  [95:0] delay1_words;
-    reg         delay2_write;
     reg  [7:0]  delay2_row;
     reg  [95:0] delay2_words;
     reg  [95:0] delay3_words;
@@ -231,7 +256,7 @@ module frer_bank #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge compute_clk) begin
         compute_kind  <= capture_kind;
         compute_row   <= capture_row;
         compute_seq   <= capture_seq;
@@ -304,13 +329,22 @@ module frer_bank #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge result_clk) begin
         result_row   <= compute_row;
         result_words <= new_words;
+    end
+
+    always @(posedge delay1_clk) begin
         delay1_row   <= result_row;
         delay1_words <= result_words;
+    end
+
+    always @(posedge delay2_clk) begin
         delay2_row   <= delay1_row;
         delay2_words <= delay1_words;
+    end
+
+    always @(posedge delay3_clk) begin
         delay3_words <= delay2_words;
     end
 

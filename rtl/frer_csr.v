@@ -4,6 +4,7 @@ module frer_csr (
     input              csr_clk,
     input              csr_rst_async_n,
     input              csr_rst_sync_n,
+    input              scan_en,
 
     input              s_axi_awvalid,
     output             s_axi_awready,
@@ -317,6 +318,25 @@ module frer_csr (
     wire [1:0]  irq_clear = (write_take & (req_index == REG_IRQ_STATUS) & req_strb[0]) ? req_wdata[1:0] : 2'b00;
     wire [2:0]  latent_count = {2'b00, latent_in[0]} + {2'b00, latent_in[1]} + {2'b00, latent_in[2]} + {2'b00, latent_in[3]};
 
+    // Clock gates of the clk domain's registers that hold in most cycles:
+    // each gate opens in reset and in the cycles in which its registers'
+    // own conditions below may load them, so that those conditions stay
+    // as they were and decide alone what is loaded.
+    wire count_events = |latent_in | (|overrun_in);
+    wire config_clk;
+    wire command_clk;
+    wire stream_clk;
+    wire seq_data_clk;
+    wire events_clk;
+    wire response_clk;
+
+    frer_icg u_config_gate (.clk(clk), .enable(~rst_sync_n | write_take), .test_enable(scan_en), .gated_clk(config_clk));
+    frer_icg u_command_gate (.clk(clk), .enable(stream_take | seq_take), .test_enable(scan_en), .gated_clk(command_clk));
+    frer_icg u_stream_gate (.clk(clk), .enable(~rst_sync_n | (stream_finish & cmd_copy)), .test_enable(scan_en), .gated_clk(stream_clk));
+    frer_icg u_seq_data_gate (.clk(clk), .enable(~rst_sync_n | seq_finish | write_take), .test_enable(scan_en), .gated_clk(seq_data_clk));
+    frer_icg u_events_gate (.clk(clk), .enable(~rst_sync_n | count_events), .test_enable(scan_en), .gated_clk(events_clk));
+    frer_icg u_response_gate (.clk(clk), .enable(take & ~req_write), .test_enable(scan_en), .gated_clk(response_clk));
+
     // bank and generator inputs
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -385,7 +405,7 @@ module frer_csr (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge command_clk) begin
         if (stream_take) begin
             cmd_op <= req_wdata[13:12];
             cmd_row <= req_wdata[9:2];
@@ -394,7 +414,7 @@ module frer_csr (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge stream_clk) begin
         if (!rst_sync_n) begin
             stream_words <= 96'd0;
         end else if (stream_finish & cmd_copy) begin
@@ -413,7 +433,7 @@ module frer_csr (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge command_clk) begin
         if (seq_take) begin
             seq_cmd_write <= req_wdata[16];
             seq_cmd_stream <= req_wdata[7:0];
@@ -421,7 +441,7 @@ module frer_csr (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge seq_data_clk) begin
         if (!rst_sync_n) begin
             seq_data <= 16'd0;
         end else if (seq_finish & ~seq_cmd_write) begin
@@ -437,7 +457,7 @@ module frer_csr (
     end
 
     // configuration
-    always @(posedge clk) begin
+    always @(posedge config_clk) begin
         if (!rst_sync_n) begin
             timeout <= 4'hF;
             threshold <= 28'h0000010;
@@ -473,10 +493,16 @@ module frer_csr (
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             irq_status <= 2'b00;
+        end else begin
+            irq_status <= (irq_status & ~irq_clear) | {|overrun_in, |latent_in};
+        end
+    end
+
+    always @(posedge events_clk) begin
+        if (!rst_sync_n) begin
             latent_events <= 32'd0;
             tick_overruns <= 32'd0;
         end else begin
-            irq_status <= (irq_status & ~irq_clear) | {|overrun_in, |latent_in};
             latent_events <= latent_events + {29'd0, latent_count};
             tick_overruns <= tick_overruns + {31'd0, |overrun_in};
         end
@@ -496,7 +522,12 @@ module frer_csr (
             assign hit[3] = vd_valid_in[3] & (vd_reason_in[11:9] == CODE);
             assign step = {2'b00, hit[0]} + {2'b00, hit[1]} + {2'b00, hit[2]} + {2'b00, hit[3]};
 
-            always @(posedge clk) begin
+            // the count holds in cycles without a verdict of its reason
+            wire count_clk;
+
+            frer_icg u_count_gate (.clk(clk), .enable(~rst_sync_n | (|hit)), .test_enable(scan_en), .gated_clk(count_clk));
+
+            always @(posedge count_clk) begin
                 if (!rst_sync_n) begin
                     count <= 32'd0;
                 end else begin
@@ -535,7 +566,7 @@ module frer_csr (
         endcase
     end
 
-    always @(posedge clk) begin
+    always @(posedge response_clk) begin
         if (take & ~req_write) begin
             rsp_rdata <= read_value;
         end

@@ -130,6 +130,7 @@ module csr_tb;
         .csr_clk(csr_clk),
         .csr_rst_async_n(csr_rst_async_n),
         .csr_rst_sync_n(csr_rst_sync_n),
+        .scan_en(1'b0),
         .s_axi_awvalid(awvalid),
         .s_axi_awready(awready),
         .s_axi_awaddr(awaddr),

@@ -14,7 +14,8 @@ case $unit in
                $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
         ;;
     seqgen)
-        files="$rtl/frer_seqgen.v $rtl/frer_sram_256x16.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
+        files="$rtl/frer_seqgen.v $rtl/frer_sram_256x16.v $rtl/frer_icg.v
+               $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
         ;;
     *)
         echo "usage: run.sh bank|seqgen [rtl folder]" >&2

@@ -29,6 +29,7 @@ module seqgen_tb;
     frer_seqgen dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .seq_req_valid  (seq_req_valid),
         .seq_req_ready  (seq_req_ready),
         .seq_req_stream (seq_req_stream),
