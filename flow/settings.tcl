@@ -90,10 +90,23 @@ set scan_swap {
 set place_density 0.62
 set lanes_density_max 0.65
 set place_seed 1
+# The timing-driven placer repairs twice on its own estimates, at overflows
+# of about 0.3 and 0.18, and keeps both. The first, on cells that are still
+# heaped, put in most of the 28,901 rebuffer cells of release 1.0. Keeping
+# only the second (overflow 0.2 and below) left 4,700 fewer repair buffers,
+# more setup slack and 0.6 mW less; keeping neither cut the rebuffers to
+# 11,262 but cost 2.3 mW in larger cells (runs/repair-buffers.rst).
+set place_keep_repair_overflow 0.2
 
 # clock tree: the kit's fanout limit of 8 binds the leaves
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Slew aimed at register clock pins at the slow corner. The tree builder's
+# own aim (about 0.1 ns, from the library) gave a 17-level tree with 8,172
+# cells; sign-off allows 0.15 ns at typical, where slews are smaller than at
+# slow, and 0.18 ns at slow gave a 10-level tree of 5,986 cells with 3.5 mW
+# less clock power (runs/clock-tree.rst).
+set cts_max_slew 0.18
 set cts_buffer sg13g2_buf_8
 set macro_clock_lead 1.0
 set hold_margin 0.1
