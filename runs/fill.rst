@@ -105,6 +105,21 @@ picosecond. One timing run takes about 100 s on 4 threads.
      - +8.02%
      - +0.115 ns
      - see below
+   * - A, base, 6.4 ns (release 1.1)
+     - +0.162 ns
+     - +6.43%
+     - +0.134 ns
+     - +0.081 ns (no zero within the search)
+   * - B, ECO round 2, 6.154 ns (release 1.1)
+     - +0.135 ns
+     - +7.40%
+     - +0.134 ns
+     - +0.080 ns (no zero within the search)
+
+The rows of release 1.1 are ``make fill-sensitivity`` (``FILL_LEVEL=final`` and
+``eco/round2``) in the working build of release 1.1. The grounded-fill and
+density runs below were run on the layouts of release 1.0.1 only, not again on
+those of release 1.1.
 
 Fill only adds capacitance, so the fall that hold is measured against is the
 extraction's own error, not fill: hold keeps more than 0.05 ns with half the
