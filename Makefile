@@ -48,19 +48,19 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/chains.tcl flow/ports.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/chains.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	grep "scan:" $(@D)/place.log
 	cat $(@D)/reports_6.4/summary.rpt
 
-$(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/chains.tcl flow/ports.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/chains.tcl flow/timing.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	grep -E "^(cts|scan):" $(@D)/cts.log
 	cat $(@D)/reports_6.4/summary.rpt
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/chains.tcl flow/ports.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $(@D)
 	$(STAGE_ENV) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -E "^(route|scan):" $(@D)/route.log
@@ -146,7 +146,7 @@ $(call eco_scaled,$(1)): $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.
 	awk -v f=$(ECO_SCALE_$(1)) 'NR < 200 && /^\*C_UNIT / { $$$$2 = $$$$2 * f; n++ } { print } END { if (n != 1) exit 1 }' $$< > $$@
 	grep -m1 "^\*C_UNIT" $$@
 endif
-$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef $(if $(ECO_SCALE_$(1)),$(call eco_scaled,$(1))) flow/eco.tcl flow/chains.tcl flow/ports.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef $(if $(ECO_SCALE_$(1)),$(call eco_scaled,$(1))) flow/eco.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $$(@D)
 	$$(STAGE_ENV) CLK_PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) $(if $(ECO_SCALE_$(1)),ECO_SLOW_SPEF=$(call eco_scaled,$(1))) $$(LAYOUT) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
 	grep -E "^(eco|scan):" $$(@D)/eco.log

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set stage cts
 source flow/chains.tcl
-source flow/ports.tcl
 load_stage place {slow fast}
 
 read_sdc constraints/func.sdc
@@ -26,7 +25,6 @@ foreach iterm $macro_pins { $iterm disconnect }
 # register tree, with the csr_clk gate and the other clock gates as branches
 hook register_tree
 set clock_net [[$block findBTerm clk] getNet]
-record_port_buffers
 set register_roots [lmap iterm [$clock_net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 
 # macro branch
@@ -85,7 +83,6 @@ report_clock_skew -scene fast
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 mend_chains
-mend_port_buffers
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/chains.tcl
-source flow/ports.tcl
 set round $::env(ECO_ROUND)
 set stage eco/round$round
 set start [expr {$round == 1 ? "final" : "eco/round[expr {$round - 1}]"}]
@@ -8,7 +7,6 @@ set start [expr {$round == 1 ? "final" : "eco/round[expr {$round - 1}]"}]
 # both corners, each on the start's extraction as sign-off reads it
 load_stage $start {slow fast}
 set block [ord::get_db_block]
-record_port_buffers
 # ECO_SLOW_SPEF: a round that repairs for a margin reads its start's slow
 # extraction with every wire capacitance raised (the Makefile's ECO_SCALE_N)
 set slow_spef [expr {[info exists ::env(ECO_SLOW_SPEF)] ? $::env(ECO_SLOW_SPEF) : "$build_root/$start/$design.slow_1p08V_125C.spef"}]
@@ -116,7 +114,6 @@ if {[file exists [stage_dir $stage]/drc.rpt]} {
 set antennas [check_antennas -report_file [stage_dir $stage]/antenna.rpt]
 set opens [hook wiring]
 puts "eco: $violations router violations, $antennas antenna violations, $opens wiring faults"
-check_port_buffers
 
 save_stage $stage
 write_verilog [stage_dir $stage]/$design.v

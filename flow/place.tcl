@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set stage place
 source flow/chains.tcl
-source flow/ports.tcl
 load_stage pdn
 
 read_sdc constraints/func.sdc
@@ -16,7 +15,6 @@ source flow/stitch.tcl
 # port buffers, and a buffer tree for scan_en and test_mode, which case
 # analysis holds still in func
 buffer_ports
-record_port_buffers
 estimate_parasitics -placement
 hook port_buffers
 
@@ -31,7 +29,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 mend_chains
-mend_port_buffers
 global_connect
 detailed_placement
 check_placement -verbose

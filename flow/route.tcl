@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set stage route
 source flow/chains.tcl
-source flow/ports.tcl
 load_stage cts {slow fast}
 
 set ::clock_tree_built 1
@@ -22,14 +21,12 @@ puts [format "route: global route, setup %.3f ns, hold %.3f ns" [worst_slack -ma
 # allows far more. A limit of 0.6 ns for the repairs gives those wires a
 # stronger driver or a buffer. Sign-off reads 12% more wire capacitance than
 # the flow at the slow corner, so the capacitance limits keep 15% in hand.
-record_port_buffers
 global_route -start_incremental
 set_max_transition 0.6 [current_design]
 repair_design -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 mend_chains
-mend_port_buffers
 global_connect
 detailed_placement
 global_route -end_incremental
@@ -77,7 +74,6 @@ global_route -start_incremental
 set mended [mend_chains]
 global_route -end_incremental
 if {$mended > 0} { detailed_route -verbose 1 }
-check_port_buffers
 
 set drc_report [stage_dir route]/drc.rpt
 file delete $drc_report
