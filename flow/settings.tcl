@@ -93,10 +93,10 @@ set place_seed 1
 # The timing-driven placer repairs twice on its own estimates, at overflows
 # of about 0.3 and 0.18, and keeps both. The first, on cells that are still
 # heaped, put in most of the 28,901 rebuffer cells of release 1.0. Keeping
-# only the second (overflow 0.2 and below) left 4,700 fewer repair buffers,
-# more setup slack and 0.6 mW less; keeping neither cut the rebuffers to
-# 11,262 but cost 2.3 mW in larger cells (runs/repair-buffers.rst).
-set place_keep_repair_overflow 0.2
+# only the second left 4,700 fewer repair buffers and 0.6 mW less, but the
+# layout's later repairs then took input port buffers out, which sign-off's
+# electrical check fails; keeping neither cut the rebuffers to 11,262 but
+# cost 2.3 mW in larger cells. Both repairs stay (runs/repair-buffers.rst).
 
 # clock tree: the kit's fanout limit of 8 binds the leaves
 set cts_cluster_size 8
