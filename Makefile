@@ -134,8 +134,8 @@ eco_start = $(if $(filter 1,$(1)),final,eco/round$(shell expr $(1) - 1))
 # ECO_SCALE_N: round N repairs setup on its start's slow extraction with every
 # wire capacitance multiplied by this factor, a margin for the chip's metal
 # fill. Round 2 gives the B stepping the rise that the base takes before its
-# setup slack reaches zero (+6.1% in release 1.0, +6.43% in release 1.1;
-# runs/fill.rst, runs/eco.rst).
+# setup slack reaches zero (+6.1% in release 1.0, +6.43% on the first build
+# of release 1.1; runs/fill.rst).
 ECO_SCALE_2 := 1.06
 eco_scaled = $(BUILD)/eco/round$(1)_input/$(TOP).slow_1p08V_125C.spef
 

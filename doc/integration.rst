@@ -249,6 +249,11 @@ From release 1.0.1 on, the B stepping is the second ECO round, which resized
 over the first round. The two rounds together change 76 of the base's
 instances.
 
+Release 1.1, in preparation, rebuilds the base from RTL with more clock gates
+for power (pins, timing budgets and behaviour unchanged) and makes the B
+stepping again by two ECO rounds on it. Until its release runs pass, the
+figures of this chapter are those of release 1.0.1's layouts.
+
 The ECO only resizes, buffers and moves cells, on at most 3% of the
 instances. The RTL, floorplan, pins, macros, power grid and clock tree are the
 same in both, and so are the LEF views of the two folders. Every other view

@@ -208,10 +208,11 @@ release 1.0.1.
 Release 1.1: rounds on the gated base
 -------------------------------------
 
-Release 1.1 rebuilt the base from the gated RTL (``runs/freeze.rst``), so the
-B stepping was made again by the same two rounds on the new routed base,
-from ``make eco`` in the working build. The base at 6.154 ns read -0.084 ns
-(17 ends, TNS -0.510 ns) at the slow corner and +0.134 ns of hold at fast.
+Release 1.1 rebuilds the base from the gated RTL (``runs/freeze.rst``), so the
+B stepping is made again by the same two rounds on the new routed base, by
+``make eco`` in the working build at commit 75e5669. The base at 6.154 ns
+read -0.119 ns (8 ends, TNS -0.507 ns) at the slow corner and +0.127 ns of
+hold at fast.
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +222,29 @@ from ``make eco`` in the working build. The base at 6.154 ns read -0.084 ns
      - Setup WNS, slow, flow's timing
      - Hold WNS, fast
      - Changed in round / total
-     - Share
    * - base
      - none, at 6.154 ns
-     - -0.084 ns
-     - +0.134 ns
-     -
+     - -0.119 ns
+     - +0.127 ns
      -
    * - 1
-     - 68 cells resized
-     - +0.049 ns
-     - +0.134 ns
-     - 68 / 68
-     - 0.047%
+     - 22 cells resized
+     - +0.050 ns
+     - +0.127 ns
+     - 22 / 22 (0.015%)
    * - 2
-     - 139 cells resized, repaired with every wire capacitance raised by 6%
-       at slow (started at -0.083 ns so read)
-     - +0.135 ns
-     - +0.134 ns
-     - 139 / 207
-     - 0.144%
+     - 77 cells resized, repaired with every wire capacitance raised by 6%
+       at slow (started at -0.073 ns so read)
+     - +0.086 ns
+     - +0.127 ns
+     - 77 / 96 (0.066%)
 
-``make eco-count`` counted 143,847 base instances without fill and 207
-changed in two rounds (0.144%, limit 3%); ``make physical-frozen`` passed.
-The first try of round 2 let the repair size cells on paths that met as well:
-it resized 2,934 cells (2,487 up) to reach the same end. The ECO's setup
-repairs are now held to the cells of failing paths (``tools/hooks``), which
-gave the 139 above; round 1 changed the same 68 cells either way.
+``make eco-count`` counted 144,967 base instances without fill and 96 changed
+in two rounds (0.066%, limit 3%; three cells were resized in both rounds);
+``make physical-frozen`` passed.
 
-The new base takes +6.43% of wire capacitance at slow before its setup slack
-reaches zero (``make fill-sensitivity``), close to release 1.0's +6.10%, so
-round 2 keeps its factor of 1.06.
+A first build of release 1.1 (run layout-10 in ``runs/runs.csv``, not kept:
+its placement left an input port unbuffered) showed why the ECO's setup
+repairs are held to the cells of failing paths (``tools/hooks``): there the
+first try of round 2 resized 2,934 cells, most on paths that met, where the
+held repair changed 139.

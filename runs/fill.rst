@@ -105,19 +105,20 @@ picosecond. One timing run takes about 100 s on 4 threads.
      - +8.02%
      - +0.115 ns
      - see below
-   * - A, base, 6.4 ns (release 1.1)
+   * - A, base, 6.4 ns (first build of release 1.1, layout-10, not kept)
      - +0.162 ns
      - +6.43%
      - +0.134 ns
      - +0.081 ns (no zero within the search)
-   * - B, ECO round 2, 6.154 ns (release 1.1)
+   * - B, ECO round 2, 6.154 ns (on layout-10, not kept)
      - +0.135 ns
      - +7.40%
      - +0.134 ns
      - +0.080 ns (no zero within the search)
 
-The rows of release 1.1 are ``make fill-sensitivity`` (``FILL_LEVEL=final`` and
-``eco/round2``) in the working build of release 1.1. The grounded-fill and
+The rows of layout-10 are ``make fill-sensitivity`` (``FILL_LEVEL=final`` and
+``eco/round2``) on the first build of release 1.1, which was not kept; the
+layouts that replace it were not measured so. The grounded-fill and
 density runs below were run on the layouts of release 1.0.1 only, not again on
 those of release 1.1.
 

@@ -104,9 +104,21 @@ Each was judged with sign-off's ``--only power,slack`` on the routed layout
      - 37,524 (25,306 ``rebuffer``)
      - 159.74
      - +0.162 / +0.134
-     - yes, the layout settings of release 1.1
+     - no: sign-off's electrical check of this layout (release run of commit
+       6c89383) found ``csr_rst_n`` without its input buffer, which a
+       placement repair had taken out
+   * - expR3 with buffers put back
+     - expR3, and each stage puts back the input port buffers that its
+       repairs took out (``flow/ports.tcl``)
+     - not finished
+     - not measured
+     - -0.067 ns at global route after the repair / not measured
+     - no: 18 buffers put back on the global routes cost the setup slack,
+       and the repair on extracted wires took 19 out again, so routing
+       stopped
 
-Keeping the later placer repair alone put 23,526 ``rebuffer`` cells in at
+Release 1.1 keeps both placer repairs (expC1's placement) with the new
+clock tree settings. Keeping the later placer repair alone put 23,526 ``rebuffer`` cells in at
 placement (against 28,266 in p11), cut the repair buffers' power from 10.35
 to 8.07 mW, and left more setup slack; other logic rose from 6.51 to 8.88 mW
 in 3,750 more cells, so the whole block fell by 0.56 mW only. Taking the

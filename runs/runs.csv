@@ -36,9 +36,14 @@ eco-2 with the kit's metal fill as VSS,timing of a copy,6.154,0.115,0.000,0.119,
 layout-9 with the kit's metal fill as VSS,timing of a copy,6.4,0.099,0.000,0.119,not routed,not run,,copy of layout-9 with the kit's metal fill drawn as grounded wiring; wire capacitance +1.662% at slow
 expA,final,6.4,0.413,0.000,0.132,none (4 gcells),0,,release 1.0 RTL; the placer keeps neither of its repair passes; 30673 repair buffers (41861 in layout-9); 176.71 mW against 174.41; not kept (runs/repair-buffers.rst)
 p11,final,6.4,0.150,0.000,0.095,none (18 gcells),0,,clock gates of release 1.1 with release 1.0.1's layout settings; 164.07 mW; 43972 repair buffers; tree of 8228 cells in up to 17 levels
-expC1,final,6.4,0.127,0.000,0.127,none (14 gcells),0,,p11's placement; clock tree slew aim 0.18 ns at slow; 160.30 mW; tree of 6042 cells; sign-off clocks and electrical pass (clock slew 119.7 ps at typical)
-layout-10,final,6.4,0.162,0.000,0.134,none (11 gcells),0,2840270,expC1's tree settings and the placer's later repair pass alone; 159.74 mW; 37524 repair buffers; the base of release 1.1 (same DEF as run expR3)
-layout-10,final,6.154,-0.084,-0.510,0.134,none,0,,same layout; 17 ends short at slow
-eco-r11-1,ECO round 1,6.154,0.049,0.000,0.134,none,0,,from layout-10: 68 cells resized
+expC1,final,6.4,0.127,0.000,0.127,none (14 gcells),0,,p11's placement; clock tree slew aim 0.18 ns at slow; 160.30 mW; tree of 6042 cells; sign-off clocks and electrical pass (clock slew 119.7 ps at typical); the same layout as layout-11
+layout-10,final,6.4,0.162,0.000,0.134,none (11 gcells),0,2840267,expC1's tree settings and the placer's later repair pass alone; 159.74 mW; 37524 repair buffers; same DEF as run expR3; failed sign-off's electrical check (csr_rst_n without its input buffer); not kept
+layout-10,final,6.154,-0.084,-0.510,0.134,none,0,,same layout; 17 ends short at slow; not kept
+eco-r11-1,ECO round 1,6.154,0.049,0.000,0.134,none,0,,from layout-10: 68 cells resized; not kept
 eco-r11-2 first try,ECO round 2,6.154,0.075 (the repair's own figure at x1.06),,,none,0,,setup repaired with wire capacitance x1.06 at slow; the repair resized 2934 cells on paths that met as well; not kept
-eco-r11-2,ECO round 2,6.154,0.135,0.000,0.134,none,0,,as the first try with the repair held to failing paths: 139 cells; the B stepping of release 1.1
+eco-r11-2,ECO round 2,6.154,0.135,0.000,0.134,none,0,,as the first try with the repair held to failing paths: 139 cells; from layout-10; not kept
+layout-10 with port buffers put back,global route,6.4,-0.067,,0.057,11 gcells,not routed,,18 input port buffers put back after the global-route repair; the routed repair took 19 out; stopped
+layout-11,final,6.4,0.127,0.000,0.127,none (14 gcells),0,2856292,both placer repairs kept again and the clock tree slew aim 0.18 ns (commit 75e5669); 160.30 mW; record runs pass slack power electrical clocks routing; the base of release 1.1 as built
+layout-11,final,6.154,-0.119,-0.507,0.127,none,0,,same layout; 8 ends short at slow
+eco-r11b-1,ECO round 1,6.154,0.050,0.000,0.127,none,0,,from layout-11: 22 cells resized
+eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built

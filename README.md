@@ -9,143 +9,180 @@ the same lane, in order, seven cycles later. A sequence generator numbers 256
 originated streams, and software reaches counters, configuration and stream
 state over AXI4-Lite. The block is handed over as two databases: the A
 stepping at 156.25 MHz, which is the base, and the B stepping at 162.5 MHz,
-which is the base after a timing ECO. Both are signed off.
+which is the base after a timing ECO. Both are signed off as release 1.0.1
+(commit ebba067); the layouts that this commit builds, for release 1.1, are
+not signed off yet (see Status).
 
 ![B stepping layout](runs/layout.png)
 
-The B stepping's layout, 2979 x 2128 um of core: lanes in the west, the four
-bank columns on the north and south edges, the 250 um keep-out in the middle
-band, the sequence generator's macro in the north-west corner. The 76 cells
-that the two ECO rounds resized are marked with 40 um squares; they lie in
-the lanes and the crossbar. The picture is made by `make picture-eco` at
-commit 56999bd and scaled to 800 pixels; the base alone is in
+The B stepping's layout as built for release 1.1 in the working build at
+commit 75e5669, 2979 x 2128 um of core: lanes in the west, the four bank
+columns on the north and south edges, the 250 um keep-out in the middle band,
+the sequence generator's macro in the north-west corner. The 96 cells that
+the two ECO rounds resized are marked with 40 um squares. The picture is made
+by `make picture-eco` and scaled to 800 pixels; the base alone is in
 `runs/layout_base.png`.
 
 ## Targets and results
 
-Figures are from the release runs of release 1.0.1 (`signoff run ...
---release`, both levels) in a clean checkout of commit ebba067, in which
-`make signoff` had rebuilt both databases from the committed files
-(`runs/release-1.0.1.rst`; figures recorded in `runs/signoff.csv`), unless
-the source says otherwise. The base is the same layout as in release 1.0
-(commit c101f2e); the B stepping is the second ECO round.
+Release 1.1, which lowers the workload power, is not released yet. Its first
+release attempt (commit 6c89383, clean checkout, `make signoff
+SIGNOFF_ARGS=--release`) failed sign-off's electrical check on the base
+(`csr_rst_n` without an input buffer; `runs/release-1.1.rst`), and the
+layout settings were changed back where that came from. The figures below
+are from the working build at commit 75e5669 and sign-off's record runs of
+both levels there (`--only
+slack,placement,size,exceptions,power,routing,electrical,clocks --record`),
+unless the source says otherwise; the checks that only a whole run makes
+(drc, lvs, antenna, ir, equiv, rtl, mutants, coverage, gatesim and the rest)
+are from the failed attempt's base run, on the first build of the same RTL,
+and have not run on these layouts. Release 1.0.1 (commit ebba067) is the
+release that stands.
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO, 6.154 ns | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run --release` |
-| Setup, `func` and `shift`, slow corner, 5% OCV, 190 ps | slack >= 0 | +0.156 ns | +0.148 ns (release 1.0: +0.053 ns) | sign-off slack |
-| Hold, every mode, fast corner, 50 ps | slack >= 0 | +0.115 ns | +0.115 ns | sign-off slack |
-| Instances changed by the ECO | <= 3% of the base's | | 76 of 144,111 (0.053%) in two rounds, fill left out on both sides | `make eco-count`, `runs/eco.rst` |
-| Port budgets (40.625%, 50.375% of the clock) | as the locked limits | met | met | sign-off sdc, slack |
-| Verdict latency, uncontended | <= 9 cycles | 7 cycles | 7 cycles | testbench `latency` |
-| Throughput, bank-balanced, backlogged | >= 3960 per 1000 cycles | 3966 | 3966 | testbench `workload` |
-| Size | about 95,000 instances (190,000 ceiling) | 94,008 logic cells, 104,612 synthesized, 144,098 placed | the same, 76 cells resized | sign-off size, placement |
-| Cell area (no fill) | none | 2,865,553 um2 | 2,865,756 um2 | sign-off placement |
-| Die area | <= 6,460,000 um2 | 6,451,428 um2 (2999.52 x 2150.82 um) | the same | sign-off goals |
-| Static IR drop | <= 2% per rail | 0.08% (0.98 mV) | 0.09% (1.02 mV) | sign-off ir |
-| Power, workload | none | 174.4 mW | 181.35 mW | sign-off power |
-| DRC, LVS, antennas, routing | clean | clean | clean | sign-off drc, lvs, antenna, routing |
-| DRC with the kit's extra rules (862 rules) | no marker | no marker (1 h 42 min) | no marker (1 h 43 min) | `make drc-full`, `make drc-full-eco`, `runs/drc-full.rst` |
-| Stricter antenna deck | ratio <= 220 | no marker | no marker | `make antenna-strict-all`, `runs/antenna.rst` |
-| Setup margin for the chip's metal fill: wire capacitance rise at slow before setup slack reaches zero | none | +6.10% | +8.02% | `make fill-sensitivity`, `runs/fill.rst` |
-| Setup at slow with the kit's metal fill drawn as grounded metal | none | +0.099 ns | +0.115 ns | `make fill-kit`, `runs/fill.rst` |
-| Density rules on a copy filled by the kit's fill script | the kit's rules, after fill | fails: the same rules as the B stepping (open) | fails: Metal1 to Metal5 at 19.6 to 31.4% of the die (35% needed), 24 to 33 windows on Metal2 to Metal5 under 25% (open) | `make fill-drc`, `runs/fill.rst` |
-| Flow's timing against sign-off | within 25 ps | under 1 ps, slow and fast | under 1 ps, slow and fast | `runs/correlation.rst`, `runs/eco.rst` |
-| SRAM clock tap ahead of the registers | about 1 ns at slow | 1.040 ns slow, 0.392 ns fast | the same tree | `make clock-groups` at commit c101f2e |
-| Mutants caught | 85% and 70% | 28 of 30, 18 of 20 | the same | sign-off mutants |
-| Coverage | 90% lines and branches | 100% lines, 98.4% branches | the same | sign-off coverage |
+| Sign-off verdict | SIGNOFF PASS | not yet: no whole run on these layouts; the first attempt's base failed electrical | not yet: no whole run | `signoff run --release` |
+| Power, workload | 5% below release 1.0: at most 165.7 and 172.3 mW | 160.30 mW (release 1.0: 174.41) | 166.69 mW (release 1.0.1: 181.35) | sign-off power, record runs |
+| Setup, `func` and `shift`, slow corner, 5% OCV, 190 ps | slack >= 0 | +0.127 ns | +0.086 ns | sign-off slack, record runs |
+| Hold, every mode, fast corner, 50 ps | slack >= 0 | +0.127 ns | +0.127 ns | sign-off slack, record runs |
+| Electrical (slew, capacitance, fanout, port buffers) | clean | clean | clean | sign-off electrical, record runs |
+| Clock checks | clean | clean: latency 2.137 ns, skew 0.398 ns, clock slew 119.7 ps at typical (release 1.0.1: 2.201 ns, 0.247 ns, 71.0 ps) | not run | sign-off clocks, record run |
+| Instances changed by the ECO | <= 3% of the base's | | 96 of 144,967 (0.066%) in two rounds, fill left out on both sides | `make eco-count`, `runs/eco.rst` |
+| Size | about 95,000 instances (190,000 ceiling) | 94,145 logic cells, 104,741 synthesized, 144,967 placed | the same, 96 cells resized | sign-off size, `make eco-count` |
+| Cell area (no fill) | none | 2,856,292 um2 (release 1.0: 2,865,553) | 2,856,519 um2 | sign-off placement |
+| Die area | <= 6,460,000 um2 | 6,450,396 um2 (2999.04 x 2150.82 um) | the same | floorplan stage, record runs |
+| Routing | clean | clean | not run | sign-off routing, record run |
+| SRAM clock tap ahead of the registers | about 1 ns at slow | 0.955 ns slow, 0.396 ns fast | the same tree | `make clock-groups` |
+| Flow's timing against sign-off | within 25 ps | under 1 ps at slow (+0.127 ns both) | +0.086 ns both at slow | `make final-timing`, `make eco` |
+| Checks of a whole run (drc, lvs, antenna, ir, equiv, rtl, gatesim, mutants, coverage, bench) | as release 1.0 | not run on these layouts; on the first build of the same RTL (commit 6c89383) all passed: IR drop 0.071%, mutants 28 of 30 and 18 of 20, coverage 100% of lines and 97.2% of branches, throughput 3966, latency 7 cycles | not run | `runs/release-1.1.rst` |
 
-ECO rounds to 162.5 MHz (`runs/eco.rst`), on the base's 144,111 instances
-without fill:
+Power by share, from sign-off's instance tables grouped by
+`scripts/power_groups.py` (`runs/power-1.0.1.rst`, `runs/power-1.1.rst`; the
+1.0 column is release 1.0.1's run of the same base, and its B stepping is
+ECO round 2 of release 1.0.1):
 
-| Round | Change | Setup WNS / TNS, slow, `func` | Hold WNS, fast | Failing ends | Changed in round / total | Share | Sign-off | Commit |
-|---|---|---|---|---|---|---|---|---|
-| base | none, at 6.154 ns | -0.090 / -0.131 ns | +0.115 ns | 2 | | | `--only timing`: slack fails, 2 ends | 97f68b3 |
-| 1 | 4 cells resized on the crossbar's lane select | +0.053 / 0 ns | +0.115 ns | 0 | 4 / 4 | 0.003% | SIGNOFF PASS (release 1.0) | c101f2e |
-| 2 | 72 cells resized, repaired with every wire capacitance raised by 6% at slow, a margin for metal fill | +0.148 / 0 ns | +0.115 ns | 0 | 72 / 76 | 0.053% | SIGNOFF PASS (release 1.0.1) | ebba067 |
+| Share (mW) | Base 1.0 | Base 1.1 | B stepping 1.0.1 | B stepping 1.1 |
+|---|---|---|---|---|
+| SRAM macros | 76.10 | 76.10 | 79.13 | 79.13 |
+| Registers | 54.33 | 44.35 | 56.49 | 46.12 |
+| Clock tree buffers | 24.90 | 20.15 | 25.90 | 20.96 |
+| Repair buffers | 9.97 | 10.21 | 10.37 | 10.62 |
+| Other logic | 6.37 | 6.51 | 6.62 | 6.77 |
+| Clock gates | 2.50 | 2.72 | 2.60 | 2.83 |
+| Port buffers | 0.23 | 0.26 | 0.24 | 0.27 |
+| Total | 174.41 | 160.30 (-8.1%) | 181.35 | 166.69 (-8.1%) |
 
-The levels' own sign-off runs leave the kit's extra rules out (`[decks]
-extra_rules = false`, which sign-off allows above 10,000 cells, as a release
-run does); they ran in runs of their own from `signoff/frer_decks.toml`. The
-block draws no metal fill: the density rules ran on copies filled by the
-kit's fill script (`signoff/frer_fill.toml`), and the integration notes give
-the fill's margin (`doc/integration.rst`, section "Antennas and fill").
+Release 1.0 against release 1.1 as built (`runs/clock-tree.rst`, `runs/eco.rst`):
+
+| Figure | Base 1.0 | Base 1.1 | B stepping 1.0 (round 1) | B stepping 1.1 |
+|---|---|---|---|---|
+| Cell area, no fill | 2,865,553 um2 | 2,856,292 um2 | 2,865,554 um2 | 2,856,519 um2 |
+| Instances, no fill | 144,111 | 144,967 | 144,111 (4 resized) | 144,967 (96 resized) |
+| Clock cells, register tree and macro branch | 5,622 | 6,042 | the base's | the base's |
+| Clock tree levels | 10 to 14 | 8 to 10 | the base's | the base's |
+| Clock tree power | 24.90 mW | 20.15 mW | | 20.96 mW |
+| Register clock arrival at slow, mean; macro lead | 2.089 ns; 0.998 ns | 2.043 ns; 0.955 ns | the base's | the base's |
+| Setup / hold slack | +0.156 / +0.115 ns | +0.127 / +0.127 ns | +0.053 / +0.115 ns | +0.086 / +0.127 ns |
+
+ECO rounds to 162.5 MHz on the base of release 1.1 (`runs/eco.rst`, which
+also holds the rounds of releases 1.0 and 1.0.1):
+
+| Round | Change | Setup WNS, slow, `func`, flow's timing | Hold WNS, fast | Changed in round / total | Share |
+|---|---|---|---|---|---|
+| base | none, at 6.154 ns | -0.119 ns (8 ends) | +0.127 ns | | |
+| 1 | 22 cells resized | +0.050 ns | +0.127 ns | 22 / 22 | 0.015% |
+| 2 | 77 cells resized, repaired with every wire capacitance raised by 6% at slow, a margin for metal fill | +0.086 ns | +0.127 ns | 77 / 96 | 0.066% |
+
+The kit's extra DRC rules, the stricter antenna deck, the fill runs and the
+density rules ran on release 1.0.1's layouts (`runs/drc-full.rst`,
+`runs/antenna.rst`, `runs/fill.rst`); of these only the stricter antenna
+deck ran on release 1.1's first build (no marker on either GDS), none on the
+layouts above. The integration notes (`doc/integration.rst`) give release
+1.0.1's figures.
 
 ## Status
 
-Release 1.0.1 is commit ebba067: both levels gave SIGNOFF PASS with `--release` in a
-clean checkout of that commit (`runs/release-1.0.1.rst`). There, `make
-signoff` rebuilt both databases (the same DEFs as the working build's) and
-passed the base's release run and the stricter antenna check of both GDS, but
-the kernel stopped the ECO level's release run for memory, beside the antenna
-check; that run then passed alone in the same checkout, as did the project's
-own checks. Commit 2b49964 runs the antenna check before the sign-off runs (not yet run
-from a clean checkout). Release 1.0 was commit
-c101f2e, and stays buildable from its own checkout.
+Release 1.0.1 is commit ebba067 and is the release that stands: both levels
+gave SIGNOFF PASS with `--release` in a clean checkout of it
+(`runs/release-1.0.1.rst`). Release 1.0 was commit c101f2e. Both stay
+buildable from their own checkouts.
 
-Changed since release 1.0:
+Release 1.1 (workload power at least 5% lower) is built but not released.
+Its first attempt, commit 6c89383, passed 29 of sign-off's checks on the base
+in a clean checkout and failed `electrical`: a placement setting of that
+build (keeping only the placer's later repair) left `csr_rst_n` without its
+input buffer. The setting is back as in release 1.0.1 (commits 19f2dbe,
+75e5669). The layouts of commit 75e5669 in the working build meet the power
+targets and pass sign-off's slack, power, electrical, placement, size and
+exceptions checks at both levels and the clock and routing checks at the
+base (record runs); their whole release runs, `make signoff` from a clean
+checkout and the stricter antenna deck on their GDS have not run.
 
-* The B stepping is ECO round 2 (72 more cells resized, 76 in all), which
-  repairs setup with every wire capacitance raised by 6% at the slow corner,
-  a margin for the chip's metal fill: release 1.0's round 1 left +2.41%
-  before setup slack reached zero, and missed setup by 0.001 ns with the
-  platform's density fill drawn as grounded metal (`runs/eco.rst`,
-  `runs/fill.rst`). The base is unchanged.
-* The kit's whole DRC deck, extra rules included, ran on both levels' GDS
-  (`make drc-full`, `make drc-full-eco`, `runs/drc-full.rst`).
-* `make signoff` runs the stricter antenna deck on both GDS
-  (`make antenna-strict-all`).
-* Fill and timing: whether the extraction reads fill, the wire-capacitance
-  sensitivity of both steppings, fill drawn as grounded metal, and the kit's
-  fill script on copies of the GDS with the density rules
-  (`make fill-extract fill-kit fill-sensitivity fill-gds fill-drc`,
-  `runs/fill.rst`), and the margin that the chip's fill must keep in the
-  integration notes.
+Changed since release 1.0.1 (in the working tree, for release 1.1):
+
+* Clock gates on the registers that hold in most cycles of the workload:
+  the fields of each stage of the bank and sequence generator pipelines, and
+  the CSR block's counters, configuration and other rarely loaded registers
+  (49 gates before 3,568 registers). The specification and the
+  microarchitecture say so (section "Clock gating"), and the netlist freeze
+  is declared again (`runs/freeze.rst`). The locked testbench passes
+  unchanged.
+* The clock tree aims at 0.18 ns of slew at the slow corner: 10 levels in
+  place of up to 17 on the gated RTL, 3.5 mW less (`runs/clock-tree.rst`).
+* Repair buffers: their cause (the timing-driven placer's first repair, on
+  a heaped placement, puts in 97% of the `rebuffer` cells) and three
+  attempts are in `runs/repair-buffers.rst`; none is kept, so the count
+  stays at 42,211.
+* The ECO's setup repairs change the cells of failing paths alone.
+* `scripts/power_groups.py` (`make power-groups`) groups sign-off's power by
+  kind and unit.
 
 Closed:
 
 * The specification (`doc/`), the reference model and the protocol models
-  (`model/`), the RTL at full size with `LANES = 15` (`rtl/`, frozen since
-  commit 4590d04), the testbench (`tb/`, locked since release 1.0), constraints
-  by mode (`constraints/`), and the flow from synthesis to GDS (`flow/`,
-  `tools/`).
-* The base at 156.25 MHz. Its last timing reads the layout as sign-off does
-  (OpenRCX from the DEF, the LEF's via resistances, corner capacitance, one
-  corner a session), and agrees with sign-off to a picosecond
-  (`runs/correlation.rst`). The repair on the global routes holds slews to
+  (`model/`), the RTL at full size with `LANES = 15` (`rtl/`, frozen again at
+  commit c14e725), the testbench (`tb/`, locked since release 1.0),
+  constraints by mode (`constraints/`), and the flow from synthesis to GDS
+  (`flow/`, `tools/`).
+* Release 1.0.1's layouts: SIGNOFF PASS at both levels, the kit's extra DRC
+  rules, the stricter antenna deck, the hand-off views and the integration
+  notes (`runs/release-1.0.1.rst`, `doc/integration.rst`).
+* The timing of the base agrees with sign-off to a picosecond
+  (`runs/correlation.rst`); the repair on the global routes holds slews to
   0.6 ns, which mended the crossbar's slow wires (`runs/eco.rst`).
-* The timing ECO to 162.5 MHz: two rounds, 76 cells resized
-  (`runs/eco.rst`). Macro places, special wiring and supply pins are unchanged
-  against the base (`make physical-frozen`), and sign-off's frozen check holds
-  logic, clock tree, ports, pins, pin order and outline.
-* The kit's extra DRC rules on the base: no marker. The same on the B stepping's round 2 (`runs/drc-full.rst`).
-* Antennas: the stricter deck finds no marker on the base's GDS, and no diode
-  was added (`runs/antenna.rst`). The same on the B stepping's round 2 (43 min, 6.7 GB).
-* Fill: neither the flow's extraction nor sign-off's reads fill that the DEF
-  holds, so the margin is measured: the base takes +6.10% of wire
-  capacitance at slow and the B stepping +8.02%; the kit's metal fill drawn
-  as grounded metal leaves +0.099 ns and +0.115 ns of setup slack.
-* Global route congestion: 3 gcells stay one track over the adjusted capacity
-  in the gap between the north bank columns, which the router accepts
-  (`runs/congestion.rst`).
-* The hand-off views of both databases (`make views`) and the integration
-  notes for both steppings (`doc/integration.rst`).
 
 Open:
 
-* Metal density: copies of both steppings filled by the kit's fill script
-  fail sign-off's density rules on Metal1 to Metal5 (19.6 to 31.4% of the
-  die against a 35% minimum; 24 to 33 of the 800 um windows under 25% on
-  Metal2 to Metal5). The kit's fill adds only 1.9 to 4.7% there; the block
-  must raise its own metal density (supply stripes on Metal2 to Metal5, or
-  its own fill between its wires), which needs a new base and ECO round
-  (`runs/fill.rst`).
+* Release 1.1: the release runs of both levels, `make signoff` from a clean
+  checkout, the stricter antenna deck on the new GDS, and the clock and
+  routing checks of the B stepping. The record runs are done, but the B
+  stepping's wire length in `runs/signoff.csv` is still that of the first
+  build, since its record run left routing out.
+* Repair buffers: the count is not lower than release 1.0's (42,211 against
+  41,861); the one setting that lowered it was dropped for the port buffer
+  (`runs/repair-buffers.rst`).
+* Metal density: copies of both steppings of release 1.0.1 filled by the
+  kit's fill script fail sign-off's density rules on Metal1 to Metal5 (19.6 to
+  31.4% of the die against a 35% minimum; 24 to 33 of the 800 um windows under
+  25% on Metal2 to Metal5). The block must raise its own metal density
+  (supply stripes on Metal2 to Metal5, or its own fill between its wires),
+  which needs a new base and ECO round (`runs/fill.rst`). Release 1.1's
+  layouts were not filled and measured.
+* The kit's extra DRC rules (862 rules, about 1 h 45 min and 25 GB a level),
+  the fill sensitivity and the kit's metal fill drawn as grounded metal ran on
+  release 1.0.1's layouts (and the sensitivity on release 1.1's first build),
+  not on the layouts above.
 * The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
-  after 7 minutes, stopped for memory). Without it, Activ (35.51%) and
-  GatPoly (21.51%) already meet the global rules and no Activ window failed.
-* The ECO's second round and the fill step have not been timed in CI.
+  after 7 minutes, stopped for memory).
+* The ECO's second round, the fill step and the power grouping's failing case
+  have not been timed in CI.
 * The pipeline Murphi model bounds its traffic to stay under five minutes
   (`doc/models.rst`).
+* Surviving mutants of the locked testbench: the first build's whole run left
+  four (28 of 30 and 18 of 20 caught, above the bars): a seqgen register and
+  a sweep count that are never reset, a slot write of lane 13 and a CSR reset
+  value, the kinds that `doc/verification.rst` (section "Mutants") shows
+  change no output.
 
 ## Build and test
 
@@ -158,7 +195,7 @@ places, special wiring and changed instances and their failing cases, the
 clock-group check, the scan shift and four-state checks on both netlists,
 sign-off's equivalence and RTL proofs for both levels (and the frozen check of
 the ECO level), the hand-off views of both databases, and the failing cases
-of the fill scripts. A clean-checkout run of `.ci/run` at commit 97f68b3
+of the fill scripts and of the power grouping. A clean-checkout run of `.ci/run` at commit 97f68b3
 passed the ten steps it then had in 54 minutes, on a machine shared with two
 sign-off runs (it was paused for 8 of those minutes); the ECO's second round
 and the fill step have not been timed in CI yet.
