@@ -115,8 +115,11 @@ input buffer. The setting is back as in release 1.0.1 (commits 19f2dbe,
 75e5669). The layouts of commit 75e5669 in the working build meet the power
 targets and pass sign-off's slack, power, electrical, placement, size and
 exceptions checks at both levels and the clock and routing checks at the
-base (record runs); their whole release runs, `make signoff` from a clean
-checkout and the stricter antenna deck on their GDS have not run.
+base (record runs), and the project's scan shift and four-state reset checks
+pass on both netlists (`make verify`, `make verify-eco`) and the clock-group
+check on the base (`make clock-groups`); their whole release runs, `make
+signoff` from a clean checkout and the stricter antenna deck on their GDS
+have not run.
 
 Changed since release 1.0.1 (in the working tree, for release 1.1):
 
