@@ -46,4 +46,4 @@ layout-10 with port buffers put back,global route,6.4,-0.067,,0.057,11 gcells,no
 layout-11,final,6.4,0.127,0.000,0.127,none (14 gcells),0,2856292,both placer repairs kept again and the clock tree slew aim 0.18 ns (commit 75e5669); 160.30 mW; record runs pass slack power electrical clocks routing; the base of release 1.1 as built
 layout-11,final,6.154,-0.119,-0.507,0.127,none,0,,same layout; 8 ends short at slow
 eco-r11b-1,ECO round 1,6.154,0.050,0.000,0.127,none,0,,from layout-11: 22 cells resized
-eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built
+eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built; record runs pass slack power electrical placement size exceptions routing clocks

@@ -30,4 +30,4 @@ frer_eco,power_mw,166.689
 frer_eco,setup_slack_ns,0.086127
 frer_eco,synth_cells,104728
 frer_eco,timed_endpoints,120232
-frer_eco,wire_length_um,1.10367e+07
+frer_eco,wire_length_um,1.10872e+07

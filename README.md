@@ -32,7 +32,8 @@ SIGNOFF_ARGS=--release`) failed sign-off's electrical check on the base
 layout settings were changed back where that came from. The figures below
 are from the working build at commit 75e5669 and sign-off's record runs of
 both levels there (`--only
-slack,placement,size,exceptions,power,routing,electrical,clocks --record`),
+slack,placement,size,exceptions,power,routing,electrical,clocks --record`;
+the B stepping's routing and clock checks in a record run of their own),
 unless the source says otherwise; the checks that only a whole run makes
 (drc, lvs, antenna, ir, equiv, rtl, mutants, coverage, gatesim and the rest)
 are from the failed attempt's base run, on the first build of the same RTL,
@@ -46,12 +47,12 @@ release that stands.
 | Setup, `func` and `shift`, slow corner, 5% OCV, 190 ps | slack >= 0 | +0.127 ns | +0.086 ns | sign-off slack, record runs |
 | Hold, every mode, fast corner, 50 ps | slack >= 0 | +0.127 ns | +0.127 ns | sign-off slack, record runs |
 | Electrical (slew, capacitance, fanout, port buffers) | clean | clean | clean | sign-off electrical, record runs |
-| Clock checks | clean | clean: latency 2.137 ns, skew 0.398 ns, clock slew 119.7 ps at typical (release 1.0.1: 2.201 ns, 0.247 ns, 71.0 ps) | not run | sign-off clocks, record run |
+| Clock checks | clean | clean: latency 2.137 ns, skew 0.398 ns, clock slew 119.7 ps at typical (release 1.0.1: 2.201 ns, 0.247 ns, 71.0 ps) | clean: the same latency, skew and slew | sign-off clocks, record runs |
 | Instances changed by the ECO | <= 3% of the base's | | 96 of 144,967 (0.066%) in two rounds, fill left out on both sides | `make eco-count`, `runs/eco.rst` |
 | Size | about 95,000 instances (190,000 ceiling) | 94,145 logic cells, 104,741 synthesized, 144,967 placed | the same, 96 cells resized | sign-off size, `make eco-count` |
 | Cell area (no fill) | none | 2,856,292 um2 (release 1.0: 2,865,553) | 2,856,519 um2 | sign-off placement |
 | Die area | <= 6,460,000 um2 | 6,450,396 um2 (2999.04 x 2150.82 um) | the same | floorplan stage, record runs |
-| Routing | clean | clean | not run | sign-off routing, record run |
+| Routing | clean | clean, 11.087 m of wire | clean, 11.087 m of wire | sign-off routing, record runs |
 | SRAM clock tap ahead of the registers | about 1 ns at slow | 0.955 ns slow, 0.396 ns fast | the same tree | `make clock-groups` |
 | Flow's timing against sign-off | within 25 ps | under 1 ps at slow (+0.127 ns both) | +0.086 ns both at slow | `make final-timing`, `make eco` |
 | Checks of a whole run (drc, lvs, antenna, ir, equiv, rtl, gatesim, mutants, coverage, bench) | as release 1.0 | not run on these layouts; on the first build of the same RTL (commit 6c89383) all passed: IR drop 0.071%, mutants 28 of 30 and 18 of 20, coverage 100% of lines and 97.2% of branches, throughput 3966, latency 7 cycles | not run | `runs/release-1.1.rst` |
@@ -117,7 +118,8 @@ targets and pass sign-off's slack, power, electrical, placement, size and
 exceptions checks at both levels and the clock and routing checks at the
 base (record runs), and the project's scan shift and four-state reset checks
 pass on both netlists (`make verify`, `make verify-eco`) and the clock-group
-check on the base (`make clock-groups`); their whole release runs, `make
+check on the base (`make clock-groups`); the B stepping's clock and routing
+checks pass too (a record run of their own). Their whole release runs, `make
 signoff` from a clean checkout and the stricter antenna deck on their GDS
 have not run.
 
@@ -157,10 +159,8 @@ Closed:
 Open:
 
 * Release 1.1: the release runs of both levels, `make signoff` from a clean
-  checkout, the stricter antenna deck on the new GDS, and the clock and
-  routing checks of the B stepping. The record runs are done, but the B
-  stepping's wire length in `runs/signoff.csv` is still that of the first
-  build, since its record run left routing out.
+  checkout and the stricter antenna deck on the new GDS. The record runs of
+  both levels are done.
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
@@ -177,8 +177,6 @@ Open:
   not on the layouts above.
 * The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
   after 7 minutes, stopped for memory).
-* The ECO's second round, the fill step and the power grouping's failing case
-  have not been timed in CI.
 * The pipeline Murphi model bounds its traffic to stay under five minutes
   (`doc/models.rst`).
 * Surviving mutants of the locked testbench: the first build's whole run left
@@ -198,10 +196,9 @@ places, special wiring and changed instances and their failing cases, the
 clock-group check, the scan shift and four-state checks on both netlists,
 sign-off's equivalence and RTL proofs for both levels (and the frozen check of
 the ECO level), the hand-off views of both databases, and the failing cases
-of the fill scripts and of the power grouping. A clean-checkout run of `.ci/run` at commit 97f68b3
-passed the ten steps it then had in 54 minutes, on a machine shared with two
-sign-off runs (it was paused for 8 of those minutes); the ECO's second round
-and the fill step have not been timed in CI yet.
+of the fill scripts and of the power grouping. CI's run of `.ci/run` on a clean checkout of commit 884ceb8, with all
+twelve steps above (both ECO rounds among them), passed in 3221 s (54
+minutes).
 
 `make signoff` rebuilds both databases from committed files, runs the
 stricter antenna check of both GDS beside the hand-off views and the
