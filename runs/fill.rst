@@ -115,12 +115,27 @@ picosecond. One timing run takes about 100 s on 4 threads.
      - +7.40%
      - +0.134 ns
      - +0.080 ns (no zero within the search)
+   * - A, base, 6.4 ns (release 1.1, layout-11)
+     - +0.127 ns
+     - +5.04%
+     - +0.127 ns
+     - +0.071 ns (no zero within the search)
+   * - B, ECO round 2, 6.154 ns (release 1.1, on layout-11)
+     - +0.086 ns
+     - +4.10%
+     - +0.127 ns
+     - +0.071 ns (no zero within the search)
 
 The rows of layout-10 are ``make fill-sensitivity`` (``FILL_LEVEL=final`` and
-``eco/round2``) on the first build of release 1.1, which was not kept; the
-layouts that replace it were not measured so. The grounded-fill and
-density runs below were run on the layouts of release 1.0.1 only, not again on
-those of release 1.1.
+``eco/round2``) on the first build of release 1.1, which was not kept. The
+rows of layout-11 are the same runs on the layouts of release 1.1 as built at
+commit 75e5669 (working build; the release commit 1953427 rebuilds the same
+DEFs). Release 1.1's B stepping keeps less margin than release 1.0.1's
+(4.10% against 8.02%). Its second ECO round repaired setup with every wire's
+capacitance raised by 6%, and its repair's log ended at +0.052 ns in the repair's own reckoning (with its margin), on
+round 1's wires; the routed and extracted round 2 reaches zero at +4.10%. The
+cause of that gap was not traced. The density runs below were
+run on the layouts of release 1.0.1 only, not again on those of release 1.1.
 
 Fill only adds capacitance, so the fall that hold is measured against is the
 extraction's own error, not fill: hold keeps more than 0.05 ns with half the
@@ -180,6 +195,31 @@ kit's metal fill of the base holds 406,059 shapes: Metal1 1.86%, Metal2
      - +1.662%
      - +0.115 ns
      - +0.119 ns
+   * - Release 1.1, A, none
+     - 1966.592 pF
+     - +0.127 ns
+     - +0.127 ns
+   * - Release 1.1, A, the kit's metal fill
+     - +1.637%
+     - +0.090 ns
+     - +0.128 ns
+   * - Release 1.1, B round 2, none
+     - 1966.787 pF
+     - +0.086 ns
+     - +0.127 ns
+   * - Release 1.1, B round 2, the kit's metal fill
+     - +1.637%
+     - +0.063 ns
+     - +0.128 ns
+
+The rows of release 1.1 are ``make fill-kit`` with ``FILL_LEVEL=final`` and
+``eco/round2`` on the layouts of commit 75e5669 in the working build (the
+same DEFs as the release commit's). The kit's metal fill there holds 401,289
+shapes on the base (Metal1 1.86%, Metal2 4.40%, Metal3 2.59%, Metal4 4.57%,
+Metal5 4.36%, TopMetal1 19.38%, TopMetal2 47.58% of the die; 476 s for the B
+stepping's, 421 s for the base's); the largest rise on one net is +61.6 fF
+(+23.9%, ``scan_out_buffered_15``). The platform's density fill was not
+drawn on release 1.1's layouts.
 
 The single largest rise on one net is +46.0 fF (+50.1%, the kit's fill, base).
 Release 1.0's B stepping (round 1) missed setup by 0.001 ns with the
