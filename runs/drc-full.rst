@@ -140,3 +140,59 @@ largest process 9.4 GB (GNU time).
 A run on round 1's GDS was stopped after about half an hour, when round 2
 (``runs/eco.rst``) replaced that layout; its partial result is not counted.
 Release 1.0's B stepping (round 1) therefore never had the extra rules run.
+
+Release 1.1, A stepping, base
+-----------------------------
+
+Run of ``make drc-full`` on the base of commit 75e5669 in the working build
+(GDS sha256 ``eccbd861...``, DEF ``7f0631c2...``, as sign-off's report names
+them). The DEF is the same file as that of the clean checkout of release
+1.1's commit 1953427 (equal MD5 sums); the two GDS files have the same size
+and differ only in the date fields of the library's and structures' header
+records (read record by record with a short script that is not part of the
+project).
+
+::
+
+    PASS  drc          3 of 3 items passed, 5872 s
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules; markers in .../drc_full/drc
+
+None of the nine report databases holds an item. Wall time 1 h 37 min 56 s;
+the largest process 8.9 GB (GNU time). It ran beside the first hour of the
+clean checkout's ``make signoff``, before that reached its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule file
+     - Minutes
+     - Peak memory (MB, KLayout's log)
+   * - extra0
+     - 91
+     - 7,704
+   * - extra1
+     - 12
+     - 1,977
+   * - extra2
+     - 28
+     - 2,849
+   * - extra3
+     - 27
+     - 3,595
+   * - extra4
+     - 40
+     - 4,880
+   * - extra5
+     - 17
+     - 5,196
+   * - front
+     - 12
+     - 5,729
+   * - back
+     - 13
+     - 4,456
+   * - wells
+     - 7
+     - 2,631
