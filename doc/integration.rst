@@ -167,7 +167,8 @@ cells that the chip places there. The kit's own fill script, run over the
 block as a chip runs it, draws such a fill (``runs/fill.rst``).
 
 That fill does not bring the block within the kit's density rules on Metal1
-to Metal5. On filled copies of both steppings, sign-off's density rules
+to Metal5. On filled copies of both steppings of release 1.0.1 (release 1.1's were not
+measured so), sign-off's density rules
 measured 31.4% on Metal1 and 19.6 to 23.3% on Metal2 to Metal5, against a
 global minimum of 35%, and 24 to 33 of the 800 um windows on Metal2 to Metal5
 stayed under 25%; Activ, GatPoly, TopMetal1 and TopMetal2 passed. The kit's
@@ -180,7 +181,7 @@ it with the kit's fill alone.
 The fill's capacitance is in neither the block's timing views nor its
 sign-off: the extraction that both use leaves out fill that the database
 holds. What the chip's fill may cost is therefore given as a margin, from
-runs on copies of the released layouts (``runs/fill.rst``):
+runs on copies of release 1.1's layouts (``runs/fill.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +193,13 @@ runs on copies of the released layouts (``runs/fill.rst``):
      - Setup slack at slow with the kit's metal fill drawn as grounded
        metal (``make fill-kit``)
    * - A, 6.4 ns
-     - +0.156 ns
-     - 6.10%
-     - +0.099 ns (wire capacitance +1.66%)
+     - +0.127 ns
+     - 5.04%
+     - +0.090 ns (wire capacitance +1.64%)
    * - B, 6.154 ns
-     - +0.148 ns
-     - 8.02%
-     - +0.115 ns (wire capacitance +1.66%)
+     - +0.086 ns
+     - 4.10%
+     - +0.063 ns (wire capacitance +1.64%)
 
 The chip's fill may draw the kit's fill over the block as it stands: no
 keep-away and no density cap beyond the kit's fill rules is needed. Drawn as
@@ -244,15 +245,13 @@ The chip receives two steppings of the block.
      - the base after the timing ECO, ``build/frer/eco/round2``
      - ``build/frer/views_eco``
 
-From release 1.0.1 on, the B stepping is the second ECO round, which resized
-72 more cells to leave a margin for the chip's metal fill; release 1.0 handed
-over the first round. The two rounds together change 76 of the base's
-instances.
-
-Release 1.1, in preparation, rebuilds the base from RTL with more clock gates
-for power (pins, timing budgets and behaviour unchanged) and makes the B
-stepping again by two ECO rounds on it. Until its release runs pass, the
-figures of this chapter are those of release 1.0.1's layouts.
+From release 1.0.1 on, the B stepping is the second ECO round, which repairs
+setup with a margin for the chip's metal fill; release 1.0 handed over the
+first round. Release 1.1 rebuilds the base from RTL with more clock gates for
+power (pins, timing budgets and behaviour unchanged) and makes the B stepping
+again by two ECO rounds on it, which together change 96 of the base's
+144,967 instances. The figures of this chapter are those of release 1.1's
+layouts, except where a section names another release.
 
 The ECO only resizes, buffers and moves cells, on at most 3% of the
 instances. The RTL, floorplan, pins, macros, power grid and clock tree are the

@@ -31,6 +31,18 @@ Runs
        of release 1.0.1)
      - 31 categories read, 0 markers, PASS
      - 43:17, 6.73 GB
+   * - release 1.1's first build, base and B stepping (clean checkout of
+       6c89383, ``make signoff``; ``runs/release-1.1.rst``)
+     - 0 markers, PASS, both
+     - 46:18 and 45:29
+   * - release 1.1's base (clean checkout of 1953427, ``make signoff``)
+     - 31 categories read, 0 markers, PASS
+     - 41:06, beside the views and the project's checks, and runs in the
+       working build (the kit's extra DRC rules, fill runs)
+   * - release 1.1's B stepping, ECO round 2 (the same checkout)
+     - 31 categories read, 0 markers, PASS
+     - 45:00, for its first 20 minutes beside runs in the working build
+       (the kit's extra DRC rules, fill runs)
    * - ``tests/cases/antenna_fault.py`` (``make antenna-strict-negative``)
      - FAIL, 2 gates over the allowed ratio of 220
      - 7 s

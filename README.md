@@ -9,14 +9,15 @@ the same lane, in order, seven cycles later. A sequence generator numbers 256
 originated streams, and software reaches counters, configuration and stream
 state over AXI4-Lite. The block is handed over as two databases: the A
 stepping at 156.25 MHz, which is the base, and the B stepping at 162.5 MHz,
-which is the base after a timing ECO. Both are signed off as release 1.0.1
-(commit ebba067); the layouts that this commit builds, for release 1.1, are
-not signed off yet (see Status).
+which is the base after a timing ECO. Both are signed off as release 1.1
+(commit 1953427), which lowers the workload power by 8% against release 1.0;
+releases 1.0 (commit c101f2e) and 1.0.1 (commit ebba067) stay buildable from
+their own checkouts.
 
 ![B stepping layout](runs/layout.png)
 
-The B stepping's layout as built for release 1.1 in the working build at
-commit 75e5669, 2979 x 2128 um of core: lanes in the west, the four bank
+The B stepping's layout of release 1.1, made in the working build at commit
+75e5669, whose DEFs the release commit rebuilds unchanged, 2979 x 2128 um of core: lanes in the west, the four bank
 columns on the north and south edges, the 250 um keep-out in the middle band,
 the sequence generator's macro in the north-west corner. The 96 cells that
 the two ECO rounds resized are marked with 40 um squares. The picture is made
@@ -25,37 +26,33 @@ by `make picture-eco` and scaled to 800 pixels; the base alone is in
 
 ## Targets and results
 
-Release 1.1, which lowers the workload power, is not released yet. Its first
-release attempt (commit 6c89383, clean checkout, `make signoff
-SIGNOFF_ARGS=--release`) failed sign-off's electrical check on the base
-(`csr_rst_n` without an input buffer; `runs/release-1.1.rst`), and the
-layout settings were changed back where that came from. The figures below
-are from the working build at commit 75e5669 and sign-off's record runs of
-both levels there (`--only
-slack,placement,size,exceptions,power,routing,electrical,clocks --record`;
-the B stepping's routing and clock checks in a record run of their own),
-unless the source says otherwise; the checks that only a whole run makes
-(drc, lvs, antenna, ir, equiv, rtl, mutants, coverage, gatesim and the rest)
-are from the failed attempt's base run, on the first build of the same RTL,
-and have not run on these layouts. Release 1.0.1 (commit ebba067) is the
-release that stands.
+Release 1.1 is commit 1953427. Both levels gave SIGNOFF PASS with
+`--release` in `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of that commit (2 h 44 min; `runs/release-1.1.rst`), and every figure below
+is from those two release runs unless the source says otherwise. The same
+figures had been recorded first by record runs in the working build at
+commit 75e5669, and came out equal.
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO, 6.154 ns | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet: no whole run on these layouts; the first attempt's base failed electrical | not yet: no whole run | `signoff run --release` |
-| Power, workload | 5% below release 1.0: at most 165.7 and 172.3 mW | 160.30 mW (release 1.0: 174.41) | 166.69 mW (release 1.0.1: 181.35) | sign-off power, record runs |
-| Setup, `func` and `shift`, slow corner, 5% OCV, 190 ps | slack >= 0 | +0.127 ns | +0.086 ns | sign-off slack, record runs |
-| Hold, every mode, fast corner, 50 ps | slack >= 0 | +0.127 ns | +0.127 ns | sign-off slack, record runs |
-| Electrical (slew, capacitance, fanout, port buffers) | clean | clean | clean | sign-off electrical, record runs |
-| Clock checks | clean | clean: latency 2.137 ns, skew 0.398 ns, clock slew 119.7 ps at typical (release 1.0.1: 2.201 ns, 0.247 ns, 71.0 ps) | clean: the same latency, skew and slew | sign-off clocks, record runs |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | `signoff run --release`, clean checkout |
+| Power, workload, typical | 5% below release 1.0: at most 165.7 and 172.3 mW | 160.30 mW (release 1.0: 174.41) | 166.69 mW (release 1.0.1: 181.35) | sign-off power |
+| Setup, `func` and `shift`, slow corner, 5% OCV, 190 ps | slack >= 0 | +0.127 ns | +0.086 ns | sign-off slack |
+| Hold, every mode, fast corner, 50 ps | slack >= 0 | +0.127 ns | +0.127 ns | sign-off slack |
+| Throughput and latency | as release 1.0 | 3966 updates per kcycle (random 3883), 7 cycles | the same | sign-off bench |
+| Electrical (slew, capacitance, fanout, port buffers) | clean | clean | clean | sign-off electrical |
+| Clock checks | clean | clean: latency 2.137 ns, skew 0.398 ns, clock slew 119.7 ps at typical (release 1.0.1: 2.201 ns, 0.247 ns, 71.0 ps) | clean: the same | sign-off clocks |
+| Static IR drop | <= 2% | 0.081% (0.976 mV) | 0.085% (1.014 mV) | sign-off ir |
+| DRC, LVS, antenna, routing | clean | clean; the stricter antenna deck: no marker | clean; the stricter antenna deck: no marker | sign-off, `make antenna-strict-all` |
+| Logic (equiv, rtl, gatesim, frozen) | pass | pass | pass, frozen against the base | sign-off |
+| Mutants, coverage | 85% and 70%; 90% | 28 of 30 and 18 of 20; 100% of lines, 97.2% of branches | the same | sign-off mutants, coverage |
 | Instances changed by the ECO | <= 3% of the base's | | 96 of 144,967 (0.066%) in two rounds, fill left out on both sides | `make eco-count`, `runs/eco.rst` |
 | Size | about 95,000 instances (190,000 ceiling) | 94,145 logic cells, 104,741 synthesized, 144,967 placed | the same, 96 cells resized | sign-off size, `make eco-count` |
 | Cell area (no fill) | none | 2,856,292 um2 (release 1.0: 2,865,553) | 2,856,519 um2 | sign-off placement |
-| Die area | <= 6,460,000 um2 | 6,450,396 um2 (2999.04 x 2150.82 um) | the same | floorplan stage, record runs |
-| Routing | clean | clean, 11.087 m of wire | clean, 11.087 m of wire | sign-off routing, record runs |
+| Die area | <= 6,460,000 um2 | 6,450,395 um2 (2999.04 x 2150.82 um) | the same | sign-off placement |
+| Wire length | none | 11.087 m | 11.087 m | sign-off routing |
 | SRAM clock tap ahead of the registers | about 1 ns at slow | 0.955 ns slow, 0.396 ns fast | the same tree | `make clock-groups` |
 | Flow's timing against sign-off | within 25 ps | under 1 ps at slow (+0.127 ns both) | +0.086 ns both at slow | `make final-timing`, `make eco` |
-| Checks of a whole run (drc, lvs, antenna, ir, equiv, rtl, gatesim, mutants, coverage, bench) | as release 1.0 | not run on these layouts; on the first build of the same RTL (commit 6c89383) all passed: IR drop 0.071%, mutants 28 of 30 and 18 of 20, coverage 100% of lines and 97.2% of branches, throughput 3966, latency 7 cycles | not run | `runs/release-1.1.rst` |
 
 Power by share, from sign-off's instance tables grouped by
 `scripts/power_groups.py` (`runs/power-1.0.1.rst`, `runs/power-1.1.rst`; the
@@ -73,7 +70,7 @@ ECO round 2 of release 1.0.1):
 | Port buffers | 0.23 | 0.26 | 0.24 | 0.27 |
 | Total | 174.41 | 160.30 (-8.1%) | 181.35 | 166.69 (-8.1%) |
 
-Release 1.0 against release 1.1 as built (`runs/clock-tree.rst`, `runs/eco.rst`):
+Release 1.0 against release 1.1 (`runs/clock-tree.rst`, `runs/eco.rst`):
 
 | Figure | Base 1.0 | Base 1.1 | B stepping 1.0 (round 1) | B stepping 1.1 |
 |---|---|---|---|---|
@@ -94,36 +91,26 @@ also holds the rounds of releases 1.0 and 1.0.1):
 | 1 | 22 cells resized | +0.050 ns | +0.127 ns | 22 / 22 | 0.015% |
 | 2 | 77 cells resized, repaired with every wire capacitance raised by 6% at slow, a margin for metal fill | +0.086 ns | +0.127 ns | 77 / 96 | 0.066% |
 
-The kit's extra DRC rules, the stricter antenna deck, the fill runs and the
-density rules ran on release 1.0.1's layouts (`runs/drc-full.rst`,
-`runs/antenna.rst`, `runs/fill.rst`); of these only the stricter antenna
-deck ran on release 1.1's first build (no marker on either GDS), none on the
-layouts above. The integration notes (`doc/integration.rst`) give release
-1.0.1's figures.
+Outside the release runs, on release 1.1's layouts in the working build
+(the same DEFs): the kit's extra DRC rules passed on the base (862 rules, no
+marker, 1 h 38 min; `runs/drc-full.rst`); setup slack at slow reaches zero
+with every wire's capacitance raised by 5.04% on the base and 4.10% on the B
+stepping, and the kit's metal fill drawn as grounded metal (+1.637% of wire
+capacitance) leaves +0.090 and +0.063 ns (`runs/fill.rst`). The density
+rules ran on release 1.0.1's filled copies only. The integration notes
+(`doc/integration.rst`) give release 1.1's figures.
 
 ## Status
 
-Release 1.0.1 is commit ebba067 and is the release that stands: both levels
-gave SIGNOFF PASS with `--release` in a clean checkout of it
-(`runs/release-1.0.1.rst`). Release 1.0 was commit c101f2e. Both stay
+Release 1.1 is commit 1953427 and is the release that stands: both levels
+gave SIGNOFF PASS with `--release` in a clean checkout of it, after record
+runs of their own (`runs/release-1.1.rst`). Its first attempt, commit
+6c89383, failed sign-off's electrical check on the base and is not a
+release (same file). Release 1.0.1 was commit ebba067
+(`runs/release-1.0.1.rst`) and release 1.0 commit c101f2e; both stay
 buildable from their own checkouts.
 
-Release 1.1 (workload power at least 5% lower) is built but not released.
-Its first attempt, commit 6c89383, passed 29 of sign-off's checks on the base
-in a clean checkout and failed `electrical`: a placement setting of that
-build (keeping only the placer's later repair) left `csr_rst_n` without its
-input buffer. The setting is back as in release 1.0.1 (commits 19f2dbe,
-75e5669). The layouts of commit 75e5669 in the working build meet the power
-targets and pass sign-off's slack, power, electrical, placement, size and
-exceptions checks at both levels and the clock and routing checks at the
-base (record runs), and the project's scan shift and four-state reset checks
-pass on both netlists (`make verify`, `make verify-eco`) and the clock-group
-check on the base (`make clock-groups`); the B stepping's clock and routing
-checks pass too (a record run of their own). Their whole release runs, `make
-signoff` from a clean checkout and the stricter antenna deck on their GDS
-have not run.
-
-Changed since release 1.0.1 (in the working tree, for release 1.1):
+Release 1.1 against release 1.0.1:
 
 * Clock gates on the registers that hold in most cycles of the workload:
   the fields of each stage of the bank and sequence generator pipelines, and
@@ -149,18 +136,18 @@ Closed:
   commit c14e725), the testbench (`tb/`, locked since release 1.0),
   constraints by mode (`constraints/`), and the flow from synthesis to GDS
   (`flow/`, `tools/`).
+* Release 1.1's layouts: SIGNOFF PASS at both levels from a clean checkout,
+  the stricter antenna deck on both GDS, the kit's extra DRC rules on the
+  base, fill margins of both steppings, the hand-off views and the
+  integration notes (`runs/release-1.1.rst`, `doc/integration.rst`).
 * Release 1.0.1's layouts: SIGNOFF PASS at both levels, the kit's extra DRC
-  rules, the stricter antenna deck, the hand-off views and the integration
-  notes (`runs/release-1.0.1.rst`, `doc/integration.rst`).
+  rules, the stricter antenna deck (`runs/release-1.0.1.rst`).
 * The timing of the base agrees with sign-off to a picosecond
   (`runs/correlation.rst`); the repair on the global routes holds slews to
   0.6 ns, which mended the crossbar's slow wires (`runs/eco.rst`).
 
 Open:
 
-* Release 1.1: the release runs of both levels, `make signoff` from a clean
-  checkout and the stricter antenna deck on the new GDS. The record runs of
-  both levels are done.
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
@@ -170,16 +157,18 @@ Open:
   25% on Metal2 to Metal5). The block must raise its own metal density
   (supply stripes on Metal2 to Metal5, or its own fill between its wires),
   which needs a new base and ECO round (`runs/fill.rst`). Release 1.1's
-  layouts were not filled and measured.
-* The kit's extra DRC rules (862 rules, about 1 h 45 min and 25 GB a level),
-  the fill sensitivity and the kit's metal fill drawn as grounded metal ran on
-  release 1.0.1's layouts (and the sensitivity on release 1.1's first build),
-  not on the layouts above.
+  layouts were not measured against the density rules.
+* The kit's extra DRC rules (862 rules, about 1 h 40 min and 25 GB a level)
+  have not finished on release 1.1's B stepping; they passed on its base.
+* Release 1.1's B stepping keeps less margin for metal fill than release
+  1.0.1's: setup slack reaches zero at +4.10% of wire capacitance (8.02%
+  before), though its second ECO round repaired with +6%; the kit's fill
+  adds 1.637% (`runs/fill.rst`). The cause of the gap was not traced.
 * The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
   after 7 minutes, stopped for memory).
 * The pipeline Murphi model bounds its traffic to stay under five minutes
   (`doc/models.rst`).
-* Surviving mutants of the locked testbench: the first build's whole run left
+* Surviving mutants of the locked testbench: the release runs leave
   four (28 of 30 and 18 of 20 caught, above the bars): a seqgen register and
   a sweep count that are never reset, a slot write of lane 13 and a CSR reset
   value, the kinds that `doc/verification.rst` (section "Mutants") shows
@@ -205,10 +194,10 @@ stricter antenna check of both GDS beside the hand-off views and the
 project's own checks (scan shift, four-state reset, clock groups; macro
 places, special wiring and changed instances run with the ECO), and then the
 whole sign-off of both levels, one after the other. In the clean checkout of
-release 1.0.1 the rebuild of both databases and their views took 25 minutes,
-the base's release run about 27 minutes and the ECO level's 35 minutes, and
-the antenna check 42 to 47 minutes a GDS. A whole sign-off run reaches about
-40 GB by itself (its own process alone 21 to 22 GB), so it needs the
+release 1.1 it took 2 h 44 min: the rebuild of both databases and their
+views 22 minutes, the antenna check 41 and 45 minutes a GDS, and each release
+run about 28 minutes. A whole sign-off run reaches about 40 GB by itself (its
+own process alone 21 to 23 GB), so it needs the
 machine's 48 GB to itself: beside other runs it was stopped by the kernel
 for memory three times. With `SIGNOFF_ARGS=--release` it gives the release
 runs, which compare the figures with `runs/signoff.csv`; a changed layout is
