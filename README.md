@@ -17,9 +17,10 @@ their own checkouts.
 ![B stepping layout](runs/layout.png)
 
 The B stepping's layout of release 1.1, made in the working build at commit
-75e5669, whose DEFs the release commit rebuilds unchanged, 2979 x 2128 um of core: lanes in the west, the four bank
-columns on the north and south edges, the 250 um keep-out in the middle band,
-the sequence generator's macro in the north-west corner. The 96 cells that
+75e5669, whose DEFs the release commit rebuilds unchanged: 2979 x 2128 um of
+core, lanes in the west, the four bank columns on the north and south edges,
+the 250 um keep-out in the middle band, the sequence generator's macro in the
+north-west corner. The 96 cells that
 the two ECO rounds resized are marked with 40 um squares. The picture is made
 by `make picture-eco` and scaled to 800 pixels; the base alone is in
 `runs/layout_base.png`.
