@@ -133,8 +133,16 @@ commit 75e5669 (working build; the release commit 1953427 rebuilds the same
 DEFs). Release 1.1's B stepping keeps less margin than release 1.0.1's
 (4.10% against 8.02%). Its second ECO round repaired setup with every wire's
 capacitance raised by 6%, and its repair's log ended at +0.052 ns in the repair's own reckoning (with its margin), on
-round 1's wires; the routed and extracted round 2 reaches zero at +4.10%. The
-cause of that gap was not traced. The density runs below were
+round 1's wires; the routed and extracted round 2 reaches zero at +4.10%.
+The end that fails first is ``u_xbar.op_row[3]``, the worst end at the start
+of round 2 too. From the flow's timing of each round at the slow corner, its
+slack rose only from +0.05 ns (round 1) to +0.09 ns (round 2) at the
+corner's own capacitance, and it loses about 0.021 ns for each 1% of wire
+capacitance (-0.073 ns at +6% on round 1, -0.019 ns at +5% on round 2). So
+about 0.09 ns of what the repair counted on that end is not there after the
+new routing and extraction; the resized cells' nets, whose wires the repair
+estimates before they are routed again, are the first place to look, but
+this was not measured. The density runs below were
 run on the layouts of release 1.0.1 only, not again on those of release 1.1.
 
 Fill only adds capacitance, so the fall that hold is measured against is the
