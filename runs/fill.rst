@@ -140,9 +140,39 @@ slack rose only from +0.05 ns (round 1) to +0.09 ns (round 2) at the
 corner's own capacitance, and it loses about 0.021 ns for each 1% of wire
 capacitance (-0.073 ns at +6% on round 1, -0.019 ns at +5% on round 2). So
 about 0.09 ns of what the repair counted on that end is not there after the
-new routing and extraction; the resized cells' nets, whose wires the repair
-estimates before they are routed again, are the first place to look, but
-this was not measured. The density runs below were
+new routing and extraction.
+
+Where it went was measured with the flow's timer (OpenROAD, slow corner,
+``report_checks`` to that end, one session for each netlist and extraction;
+a probe, not part of the project):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, wires
+     - Slack at ``u_xbar.op_row[3]``
+   * - round 1, round 1's extraction
+     - +0.050 ns
+   * - round 2, round 1's extraction
+     - +0.183 ns
+   * - round 2, round 1's extraction with wire capacitance x1.06 (the
+       repair's view)
+     - +0.062 ns
+   * - round 2, round 2's own extraction
+     - +0.086 ns
+
+With round 1's wires, round 2's cells would have left +0.183 ns. The path
+differs between the two extractions at one net: round 2 resized
+``_152394_`` (``sg13g2_nor2_1`` to ``sg13g2_nor2_2``), so the incremental
+router routed its input net ``_076342_`` again, from the ``sg13g2_or4_2``
+``_151723_``, and took 289.6 um (Metal2 68.9, Metal3 48.8, Metal4 137.3,
+Metal5 34.6) where round 1 had 216.2 um, nearly all on Metal4. The net's load
+rose from 0.058 to 0.082 pF, which slowed the ``or4`` by 0.042 ns and the
+stages after it by the rest. Over all 250 nets whose wires changed in round
+2 (read from both rounds' DEFs with a short script that is not part of the
+project), wire length rose by 1.2% (163 longer, 87 shorter); this net rose
+the most. The ECO's repair reads the old wires of a net that it will route
+again, and its 0.05 ns setup margin did not cover this one detour. The density runs below were
 run on the layouts of release 1.0.1 only, not again on those of release 1.1.
 
 Fill only adds capacitance, so the fall that hold is measured against is the

@@ -164,9 +164,10 @@ Open:
 * Release 1.1's B stepping keeps less margin for metal fill than release
   1.0.1's: setup slack reaches zero at +4.10% of wire capacitance (8.02%
   before), though its second ECO round repaired with +6%; the kit's fill
-  adds 1.637% (`runs/fill.rst`). On the end that fails first, about 0.09 ns
-  of what the repair counted is missing after routing; where it went was not
-  measured.
+  adds 1.637% (`runs/fill.rst`). On the end that fails first, about 0.1 ns
+  of what the repair counted was lost when the router took a resized cell's
+  input net on a 34% longer detour; the ECO's repair reads a net's old wires
+  before it is routed again.
 * The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
   after 7 minutes, stopped for memory).
 * The pipeline Murphi model bounds its traffic to stay under five minutes
