@@ -16,9 +16,8 @@ README changed.
 Clean checkout
 --------------
 
-A fresh clone of commit 1953427 beside the project's shared folder, with an
-empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` once, from
-04:06 (``/usr/bin/time``: 2 h 44 min 30 s, exit 0, at most 23.3 GB in one
+A fresh clone of commit 1953427, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--release`` once, from 04:06 (``/usr/bin/time``: 2 h 44 min 30 s, exit 0, at most 23.3 GB in one
 process):
 
 1. The rebuild of both databases (``make gds check slack`` and ``make
@@ -139,7 +138,7 @@ step on a full disk; it ran again whole once old build folders were cleared.
 Its clean checkout
 ~~~~~~~~~~~~~~~~~~
 
-A fresh clone of commit 6c89383 beside the project's shared folder, with an
+A fresh clone of commit 6c89383, with an
 empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` once, from
 23:28 (``/usr/bin/time``: 2 h 29 min, exit 2, at most 20.6 GB in one
 process):
