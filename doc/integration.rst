@@ -167,13 +167,13 @@ cells that the chip places there. The kit's own fill script, run over the
 block as a chip runs it, draws such a fill (``runs/fill.rst``).
 
 That fill does not bring the block within the kit's density rules on Metal1
-to Metal5. On filled copies of both steppings of release 1.0.1 (release 1.1's were not
-measured so), sign-off's density rules
-measured 31.4% on Metal1 and 19.6 to 23.3% on Metal2 to Metal5, against a
-global minimum of 35%, and 24 to 33 of the 800 um windows on Metal2 to Metal5
-stayed under 25%; Activ, GatPoly, TopMetal1 and TopMetal2 passed. The kit's
-fill adds only 1.9 to 4.7% of the die on Metal1 to Metal5 around the block's
-wiring, so this is open on the block's side: a later release raises the
+to Metal5. On filled copies of both steppings of release 1.1, sign-off's
+density rules measured 31.3% on Metal1 and 19.5 to 23.2% on Metal2 to
+Metal5, against a global minimum of 35%, and 24 to 34 of the 800 um windows
+on Metal2 to Metal5 stayed under 25%; Activ, GatPoly, TopMetal1 and
+TopMetal2 passed. Release 1.0.1's copies gave the same failures within 0.2
+points. The kit's fill adds only 1.9 to 4.7% of the die on Metal1 to Metal5
+around the block's wiring, so this is open on the block's side: a later release raises the
 block's own metal density.
 Until then, a chip that places this block cannot pass the density rules over
 it with the kit's fill alone.

@@ -196,3 +196,64 @@ clean checkout's ``make signoff``, before that reached its sign-off runs.
    * - wells
      - 7
      - 2,631
+
+Release 1.1, B stepping, ECO round 2
+------------------------------------
+
+Run of ``make drc-full-eco`` in a clean checkout of commit 6b1082c, whose
+build folder was made by ``.ci/run`` on that checkout (all twelve steps
+passed, 40 minutes). From commit 75e5669 to 6b1082c only records, the README
+and one Makefile comment changed. The base's DEF of that build has the
+sha256 of the base's run above (``7f0631c2...``); the round 2 DEF that this
+run read (GDS sha256 ``243b8df7...``, DEF ``fe8e5a20...``, as sign-off's
+report names them) has no earlier sha256 on record to compare with. The ECO
+count of the build gave the same 96 changed cells as the release.
+
+::
+
+    PASS  drc          3 of 3 items passed, 5581 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules; markers in .../drc_full_eco/drc
+
+None of the nine report databases holds an item (``grep -c "<item>"``
+gives 0 on each). Wall time 1 h 33 min 4 s; the largest process 9.5 GB
+(GNU time). The kit's metal fill of both levels (``make fill-kit``, about 11
+minutes and 3.5 GB each) ran beside its first 25 minutes, and the density run
+of the B stepping's filled copy (``runs/fill.rst``) beside its last 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule file
+     - Minutes
+     - Peak memory (MB, KLayout's log)
+   * - extra0
+     - 88
+     - 7,677
+   * - extra1
+     - 11
+     - 1,977
+   * - extra2
+     - 27
+     - 2,849
+   * - extra3
+     - 27
+     - 3,594
+   * - extra4
+     - 38
+     - 4,358
+   * - extra5
+     - 17
+     - 5,195
+   * - front
+     - 12
+     - 5,729
+   * - back
+     - 13
+     - 4,456
+   * - wells
+     - 8
+     - 2,640

@@ -373,3 +373,73 @@ run and the end of the full DRC (``klayout exited with -9``). Run again alone
 densities within 0.01 point of the B stepping's: Activ 35.50%, GatPoly
 21.50%, Metal1 31.36%, Metal2 19.56%, Metal3 23.31%, Metal4 21.72%, Metal5
 21.11%, TopMetal1 32.50%, TopMetal2 47.57%.
+
+Release 1.1's layouts against the density rules
+-----------------------------------------------
+
+The same two steps on release 1.1's layouts, in a clean checkout of commit
+6b1082c whose build was made by ``.ci/run`` (the base's DEF there has the
+sha256 of ``runs/drc-full.rst``'s release 1.1 base, ``7f0631c2...``; round
+2's DEF is ``fe8e5a20...``): ``make fill-kit`` with ``FILL_LEVEL=final``
+and ``eco/round2`` (10 min 44 s for the B stepping, 3.5 GB), then ``make
+fill-drc FILL_GDS_DIR=build/fillcheck/kitmetal`` on each, one after the
+other. The fill copies gave the figures of the table above again: 401,289
+shapes on the base, setup +0.090 ns (base) and +0.063 ns (B stepping) at
+slow and hold +0.128 ns at fast with the fill as grounded metal.
+
+Both density runs FAIL, on the same rules as release 1.0.1's copies: the
+copies match the database (``gds/wires``, ``gds/cells`` pass), 590 rules
+and the density table ran (``3 of 12 items passed``), and the failing
+items are M1.j to M5.j and the 800 um windows of M2Fil.h (29), M3Fil.h
+(24), M4Fil.h (24) and M5Fil.h (34, against 33 on release 1.0.1). B
+stepping 1878 s, base 1897 s; the largest process 8.2 GB (GNU time). The
+density table, the same on both levels but for GatPoly (21.50% on the B
+stepping, 21.49% on the base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.1, with the kit's metal fill
+     - Release 1.0.1, B stepping
+     - Rule (global)
+   * - Activ
+     - 35.44% (no Activ fill drawn)
+     - 35.51%
+     - 35 to 55%
+   * - GatPoly
+     - 21.49 to 21.50%
+     - 21.51%
+     - at least 15%
+   * - Metal1
+     - 31.31%
+     - 31.37%
+     - 35 to 60%
+   * - Metal2
+     - 19.53%
+     - 19.56%
+     - 35 to 60%
+   * - Metal3
+     - 23.18%
+     - 23.31%
+     - 35 to 60%
+   * - Metal4
+     - 21.91%
+     - 21.72%
+     - 35 to 60%
+   * - Metal5
+     - 21.07%
+     - 21.11%
+     - 35 to 60%
+   * - TopMetal1
+     - 32.51%
+     - 32.50%
+     - 25 to 70%
+   * - TopMetal2
+     - 47.58%
+     - 47.57%
+     - 25 to 70%
+
+Release 1.1 does not change the density gap: Metal1 to Metal5 stay 3.7 to
+15.5 points under the 35% minimum with the kit's metal fill, and the
+block's own metal density remains open, as above.

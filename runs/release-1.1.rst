@@ -47,7 +47,8 @@ process):
    changes). The longest check took 1670 s at the base (drc) and 1681 s at
    the ECO level (drc). The kit's extra DRC rules are left out of a release
    run by sign-off above 10,000 cells; they ran by ``make drc-full`` on the
-   base (``runs/drc-full.rst``).
+   base and later by ``make drc-full-eco`` on the B stepping
+   (``runs/drc-full.rst``).
 
 Figures
 -------

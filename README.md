@@ -92,14 +92,17 @@ also holds the rounds of releases 1.0 and 1.0.1):
 | 1 | 22 cells resized | +0.050 ns | +0.127 ns | 22 / 22 | 0.015% |
 | 2 | 77 cells resized, repaired with every wire capacitance raised by 6% at slow, a margin for metal fill | +0.086 ns | +0.127 ns | 77 / 96 | 0.066% |
 
-Outside the release runs, on release 1.1's layouts in the working build
-(the same DEFs): the kit's extra DRC rules passed on the base (862 rules, no
-marker, 1 h 38 min; `runs/drc-full.rst`); setup slack at slow reaches zero
-with every wire's capacitance raised by 5.04% on the base and 4.10% on the B
-stepping, and the kit's metal fill drawn as grounded metal (+1.637% of wire
-capacitance) leaves +0.090 and +0.063 ns (`runs/fill.rst`). The density
-rules ran on release 1.0.1's filled copies only. The integration notes
-(`doc/integration.rst`) give release 1.1's figures.
+Outside the release runs, on release 1.1's layouts (the same DEFs): the
+kit's extra DRC rules passed on the base (862 rules, no marker, 1 h 38 min,
+working build of 75e5669) and on the B stepping (no marker, 1 h 33 min,
+clean checkout of 6b1082c built by `.ci/run`; `runs/drc-full.rst`); setup
+slack at slow reaches zero with every wire's capacitance raised by 5.04% on
+the base and 4.10% on the B stepping, and the kit's metal fill drawn as
+grounded metal (+1.637% of wire capacitance) leaves +0.090 and +0.063 ns
+(`runs/fill.rst`; the fill copies of 6b1082c gave the same). Copies of
+both levels filled with the kit's metal fill fail the density rules on
+Metal1 to Metal5, as release 1.0.1's did (same checkout, `runs/fill.rst`).
+The integration notes (`doc/integration.rst`) give release 1.1's figures.
 
 ## Status
 
@@ -138,8 +141,8 @@ Closed:
   constraints by mode (`constraints/`), and the flow from synthesis to GDS
   (`flow/`, `tools/`).
 * Release 1.1's layouts: SIGNOFF PASS at both levels from a clean checkout,
-  the stricter antenna deck on both GDS, the kit's extra DRC rules on the
-  base, fill margins of both steppings, the hand-off views and the
+  the stricter antenna deck on both GDS, the kit's extra DRC rules on both
+  levels, fill margins of both steppings, the hand-off views and the
   integration notes (`runs/release-1.1.rst`, `doc/integration.rst`).
 * Release 1.0.1's layouts: SIGNOFF PASS at both levels, the kit's extra DRC
   rules, the stricter antenna deck (`runs/release-1.0.1.rst`).
@@ -152,15 +155,13 @@ Open:
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
-* Metal density: copies of both steppings of release 1.0.1 filled by the
-  kit's fill script fail sign-off's density rules on Metal1 to Metal5 (19.6 to
-  31.4% of the die against a 35% minimum; 24 to 33 of the 800 um windows under
-  25% on Metal2 to Metal5). The block must raise its own metal density
-  (supply stripes on Metal2 to Metal5, or its own fill between its wires),
-  which needs a new base and ECO round (`runs/fill.rst`). Release 1.1's
-  layouts were not measured against the density rules.
-* The kit's extra DRC rules (862 rules, about 1 h 40 min and 25 GB a level)
-  have not finished on release 1.1's B stepping; they passed on its base.
+* Metal density: copies of both steppings of releases 1.0.1 and 1.1 filled
+  by the kit's metal fill fail sign-off's density rules on Metal1 to Metal5
+  (release 1.1: 19.5 to 31.3% of the die against a 35% minimum; 24 to 34 of
+  the 800 um windows under 25% on Metal2 to Metal5). The block must raise its
+  own metal density (supply stripes on Metal2 to Metal5, or its own fill
+  between its wires), which needs a new base and ECO round
+  (`runs/fill.rst`).
 * Release 1.1's B stepping keeps less margin for metal fill than release
   1.0.1's: setup slack reaches zero at +4.10% of wire capacitance (8.02%
   before), though its second ECO round repaired with +6%; the kit's fill
@@ -189,9 +190,11 @@ places, special wiring and changed instances and their failing cases, the
 clock-group check, the scan shift and four-state checks on both netlists,
 sign-off's equivalence and RTL proofs for both levels (and the frozen check of
 the ECO level), the hand-off views of both databases, and the failing cases
-of the fill scripts and of the power grouping. CI's run of `.ci/run` on a clean checkout of commit 884ceb8, with all
-twelve steps above (both ECO rounds among them), passed in 3221 s (54
-minutes).
+of the fill scripts and of the power grouping. CI's run of `.ci/run` on a
+clean checkout of commit 884ceb8, with all twelve steps above (both ECO
+rounds among them), passed in 3221 s (54 minutes); a run of `.ci/run` on a
+clean checkout of commit 6b1082c on the same machine passed all twelve in
+40 minutes.
 
 `make signoff` rebuilds both databases from committed files, runs the
 stricter antenna check of both GDS beside the hand-off views and the
