@@ -127,7 +127,7 @@ early: $(BUILD)/place/$(TOP).odb
 # timing ECO rounds at 162.5 MHz, each from the routed database of the one
 # before and round 1 from the base
 ECO_PERIOD := 6.154
-ECO_LAST := 2
+ECO_LAST := 3
 ECO_STAGES := $(foreach round,$(shell seq 1 $(ECO_LAST)),eco/round$(round))
 ECO_FINAL := $(BUILD)/eco/round$(ECO_LAST)
 eco_start = $(if $(filter 1,$(1)),final,eco/round$(shell expr $(1) - 1))
@@ -138,6 +138,13 @@ eco_start = $(if $(filter 1,$(1)),final,eco/round$(shell expr $(1) - 1))
 # of release 1.1; runs/fill.rst).
 ECO_SCALE_2 := 1.06
 eco_scaled = $(BUILD)/eco/round$(1)_input/$(TOP).slow_1p08V_125C.spef
+# ECO_FILL_N: round N repairs on its start's extraction with the start's own
+# metal fill drawn as grounded metal (the fill section below), at both corners
+# Round 3 repairs round 2, which misses setup by 0.063 ns with its own fill
+# counted (runs/fill.rst).
+ECO_FILL_3 := 1
+FILL_TIMING := $(BUILD)/fill_timing
+eco_fill_spef = $(FILL_TIMING)/$(call eco_start,$(1))/$(TOP).$(2).spef
 
 define eco_round
 ifneq ($(ECO_SCALE_$(1)),)
@@ -146,9 +153,11 @@ $(call eco_scaled,$(1)): $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.
 	awk -v f=$(ECO_SCALE_$(1)) 'NR < 200 && /^\*C_UNIT / { $$$$2 = $$$$2 * f; n++ } { print } END { if (n != 1) exit 1 }' $$< > $$@
 	grep -m1 "^\*C_UNIT" $$@
 endif
-$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef $(if $(ECO_SCALE_$(1)),$(call eco_scaled,$(1))) flow/eco.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
+$(BUILD)/eco/round$(1)/$(TOP).odb: $(BUILD)/$(call eco_start,$(1))/$(TOP).slow_1p08V_125C.spef $(BUILD)/$(call eco_start,$(1))/$(TOP).fast_1p32V_m40C.spef $(if $(ECO_SCALE_$(1)),$(call eco_scaled,$(1))) $(if $(ECO_FILL_$(1)),$(call eco_fill_spef,$(1),slow_1p08V_125C) $(call eco_fill_spef,$(1),fast_1p32V_m40C)) flow/eco.tcl flow/chains.tcl constraints/func.sdc $(FLOW_COMMON)
 	mkdir -p $$(@D)
-	$$(STAGE_ENV) CLK_PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) $(if $(ECO_SCALE_$(1)),ECO_SLOW_SPEF=$(call eco_scaled,$(1))) $$(LAYOUT) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
+	$$(STAGE_ENV) CLK_PERIOD=$(ECO_PERIOD) ECO_ROUND=$(1) $(if $(ECO_SCALE_$(1)),ECO_SLOW_SPEF=$(call eco_scaled,$(1))) \
+	    $(if $(ECO_FILL_$(1)),ECO_SLOW_SPEF=$(call eco_fill_spef,$(1),slow_1p08V_125C) ECO_FAST_SPEF=$(call eco_fill_spef,$(1),fast_1p32V_m40C)) \
+	    $$(LAYOUT) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
 	grep -E "^(eco|scan):" $$(@D)/eco.log
 
 $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/eco/round$(1)/$(TOP).$(corner).spef) &: $(BUILD)/eco/round$(1)/$(TOP).odb flow/extract.tcl flow/spef.tcl
@@ -175,6 +184,83 @@ $(BUILD)/final/timing_$(ECO_PERIOD)/%/summary.rpt: $(BUILD)/final/$(TOP).%.spef 
 	mkdir -p $(@D)
 	$(STAGE_ENV) FLOW_THREADS=4 CLK_PERIOD=$(ECO_PERIOD) TIMING_STAGE=final TIMING_CORNER=$* $(OPEN_ROAD) flow/corner_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
 	cat $@
+
+# The block's own metal fill (scripts/metal_fill.py), a stage after each
+# level's GDS: LEVEL/fill/frer.gds is the GDS that is delivered and signed
+# off. Each level is then timed with its fill drawn as VSS wiring in a copy
+# of its DEF (flow/fill_copy.tcl), which the extraction reads, where fill
+# held as fill is left out (runs/fill.rst): setup at the slow corner and hold
+# at the fast one must keep slack >= 0 (scripts/fill_slack.py).
+FILL_JOBS ?= 8
+
+define fill_stage
+# $(1) stage (final or eco/roundN), $(2) clock period
+$(BUILD)/$(1)/fill/$(TOP).gds: $(BUILD)/$(1)/$(TOP).gds scripts/metal_fill.py
+	mkdir -p $$(@D)
+	scripts/metal_fill.py $$< $(BUILD)/$(1)/$(TOP).def $(TOP) $$@ --jobs $(FILL_JOBS) --report $$(@D)/density.rpt \
+	    > $$(@D)/fill.log 2>&1 || { tail -20 $$(@D)/fill.log; exit 1; }
+	grep "^metal_fill:" $$(@D)/fill.log
+
+$(FILL_TIMING)/$(1)/$(TOP).def: $(BUILD)/$(1)/fill/$(TOP).gds scripts/fill_rects.py flow/fill_copy.tcl $(FLOW_COMMON)
+	mkdir -p $$(@D)
+	scripts/fill_rects.py $$< $(TOP) $$(@D)/rects.txt > $$(@D)/rects.log 2>&1 || { cat $$(@D)/rects.log; exit 1; }
+	$$(STAGE_ENV) FILL_STAGE=$(1) FILL_OUT=$(FILL_TIMING) FILL_AS=vss FILL_RECTS=$$(@D)/rects.txt $$(LAYOUT) flow/fill_copy.tcl \
+	    > $$(@D)/fill_copy.log 2>&1 || { tail -20 $$(@D)/fill_copy.log; exit 1; }
+	grep "^fill:" $$(@D)/fill_copy.log
+
+$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(FILL_TIMING)/$(1)/$(TOP).$(corner).spef) &: $(FILL_TIMING)/$(1)/$(TOP).def flow/extract.tcl flow/spef.tcl
+	FLOW_BUILD=$(FILL_TIMING) EXTRACT_STAGE=$(1) $$(OPEN_ROAD) flow/extract.tcl > $(FILL_TIMING)/$(1)/extract.log 2>&1 \
+	    || { tail -20 $(FILL_TIMING)/$(1)/extract.log; exit 1; }
+	grep "^extract:" $(FILL_TIMING)/$(1)/extract.log
+	scripts/spef_compare.py $(BUILD)/$(1)/$(TOP).slow_1p08V_125C.spef $(FILL_TIMING)/$(1)/$(TOP).slow_1p08V_125C.spef \
+	    > $(FILL_TIMING)/$(1)/compare_slow.txt; head -3 $(FILL_TIMING)/$(1)/compare_slow.txt
+
+$(FILL_TIMING)/$(1)/timing_$(2)/%/summary.rpt: $(FILL_TIMING)/$(1)/$(TOP).%.spef flow/corner_timing.tcl constraints/func.sdc
+	mkdir -p $$(@D)
+	FLOW_BUILD=$(FILL_TIMING) FLOW_THREADS=4 CLK_PERIOD=$(2) TIMING_STAGE=$(1) TIMING_CORNER=$$* $$(OPEN_ROAD) flow/corner_timing.tcl \
+	    > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
+endef
+$(eval $(call fill_stage,final,6.4))
+$(foreach round,$(shell seq 1 $(ECO_LAST)),$(eval $(call fill_stage,eco/round$(round),$(ECO_PERIOD))))
+
+# the base at the B stepping's clock, a bad input that the slack check must fail
+$(FILL_TIMING)/final/timing_$(ECO_PERIOD)/%/summary.rpt: $(FILL_TIMING)/final/$(TOP).%.spef flow/corner_timing.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	FLOW_BUILD=$(FILL_TIMING) FLOW_THREADS=4 CLK_PERIOD=$(ECO_PERIOD) TIMING_STAGE=final TIMING_CORNER=$* $(OPEN_ROAD) flow/corner_timing.tcl \
+	    > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+
+fill_summaries = $(foreach corner,$(CORNERS),$(FILL_TIMING)/$(1)/timing_$(2)/$(corner)/summary.rpt)
+
+.PHONY: fill fill-timing-check fill-timing-check-negative metal-fill-negative
+fill: $(BUILD)/final/fill/$(TOP).gds $(ECO_FINAL)/fill/$(TOP).gds
+
+# both levels, each timed with its own fill; both are reported before a failure
+fill-timing-check: $(call fill_summaries,final,6.4) $(call fill_summaries,eco/round$(ECO_LAST),$(ECO_PERIOD))
+	@status=0; \
+	scripts/fill_slack.py "A stepping, base" $(call fill_summaries,final,6.4) || status=1; \
+	scripts/fill_slack.py "B stepping, eco/round$(ECO_LAST)" $(call fill_summaries,eco/round$(ECO_LAST),$(ECO_PERIOD)) || status=1; \
+	exit $$status
+
+# the base with its fill at the B stepping's clock misses setup, and a summary
+# cut short does not parse: the check must fail on both
+fill-timing-check-negative: $(call fill_summaries,final,$(ECO_PERIOD))
+	@mkdir -p $(FILL_TIMING)/negative
+	@scripts/fill_slack.py "base at $(ECO_PERIOD) ns" $(call fill_summaries,final,$(ECO_PERIOD)) > $(FILL_TIMING)/negative/period.log; \
+	    code=$$?; cat $(FILL_TIMING)/negative/period.log; \
+	    test $$code -eq 1 || { echo "fill_slack gave exit $$code on the base at $(ECO_PERIOD) ns, not 1"; exit 1; }
+	@head -3 $(FILL_TIMING)/final/timing_6.4/$(SLOW_CORNER)/summary.rpt > $(FILL_TIMING)/negative/cut_short.rpt
+	@scripts/fill_slack.py "cut short" $(FILL_TIMING)/negative/cut_short.rpt $(FILL_TIMING)/final/timing_6.4/$(FAST_CORNER)/summary.rpt \
+	    > $(FILL_TIMING)/negative/cut_short.log; code=$$?; cat $(FILL_TIMING)/negative/cut_short.log; \
+	    test $$code -eq 2 || { echo "fill_slack gave exit $$code on a summary cut short, not 2"; exit 1; }
+	@echo "fill_slack failed on the base at $(ECO_PERIOD) ns and on a summary cut short, as it must"
+
+# the fill refuses a GDS that already holds filler
+metal-fill-negative: $(BUILD)/final/fill/$(TOP).gds
+	@mkdir -p $(FILL_TIMING)/negative
+	@if scripts/metal_fill.py $< $(BUILD)/final/$(TOP).def $(TOP) $(FILL_TIMING)/negative/refilled.gds > $(FILL_TIMING)/negative/refill.log 2>&1; then \
+	    cat $(FILL_TIMING)/negative/refill.log; echo "metal_fill filled a GDS that holds filler"; exit 1; fi
+	@cat $(FILL_TIMING)/negative/refill.log
+	@echo "metal_fill refused a GDS that holds filler, as it must"
 
 # scan shift and four-state checks on the last round's netlist
 .PHONY: verify-eco
@@ -229,6 +315,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds check slack
 	$(MAKE) eco
+	$(MAKE) fill-timing-check
 	$(MAKE) -j2 antenna-strict-all signoff-checks
 	$(MAKE) signoff-runs
 
@@ -313,10 +400,10 @@ $(1)/$(TOP).v: $(abspath $(BUILD)/$(2))/$(TOP).v
 	grep -q "^module $(TOP) (" $$@
 	echo "views: $$(@F) module $(TOP), $$$$(grep -c '^ *sg13g2_' $$@) cells, $$$$(grep -c '^ *RM_IHPSG13_' $$@) SRAM macros"
 
-$(1)/$(TOP).gds: $(abspath $(BUILD)/$(2))/$(TOP).gds
+$(1)/$(TOP).gds: $(abspath $(BUILD)/$(2))/fill/$(TOP).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
-	echo "views: $$(@F) $$$$(stat -c %s $$@) bytes, the GDS of $(2)"
+	echo "views: $$(@F) $$$$(stat -c %s $$@) bytes, the GDS of $(2) with its metal fill"
 endef
 
 define view_corner
@@ -421,13 +508,13 @@ antenna-strict-negative:
 # The layout is read as it stands: these rules never start the flow.
 .PHONY: drc-full drc-full-eco
 drc-full:
-	@test -f $(BUILD)/final/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(BUILD)/final/$(TOP).gds"; exit 1; }
+	@test -f $(BUILD)/final/fill/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(BUILD)/final/fill/$(TOP).gds"; exit 1; }
 	@mkdir -p build/signoff
 	/usr/bin/time -v -o build/signoff/drc_full.time signoff run signoff/frer_decks.toml --only drc \
 	    -D build=$(BUILD) -D stage=final --out build/signoff/drc_full
 
 drc-full-eco:
-	@test -f $(ECO_FINAL)/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(ECO_FINAL)/$(TOP).gds"; exit 1; }
+	@test -f $(ECO_FINAL)/fill/$(TOP).gds || { echo "drc-full: FAIL, no GDS $(ECO_FINAL)/fill/$(TOP).gds"; exit 1; }
 	@mkdir -p build/signoff
 	/usr/bin/time -v -o build/signoff/drc_full_eco.time signoff run signoff/frer_decks.toml --only drc \
 	    -D build=$(BUILD) -D stage=eco/round$(ECO_LAST) --out build/signoff/drc_full_eco

@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 set slow_spef [expr {[info exists ::env(ECO_SLOW_SPEF)] ? $::env(ECO_SLOW_SPEF) : "$build_root/$start/$design.slow_1p08V_125C.spef"}]
 puts "eco: slow corner read from $slow_spef"
 read_spef -corner slow $slow_spef
-read_spef -corner fast $build_root/$start/$design.fast_1p32V_m40C.spef
+# ECO_FAST_SPEF: a round that repairs with the start's metal fill counted reads
+# the fast extraction of the same copy
+set fast_spef [expr {[info exists ::env(ECO_FAST_SPEF)] ? $::env(ECO_FAST_SPEF) : "$build_root/$start/$design.fast_1p32V_m40C.spef"}]
+puts "eco: fast corner read from $fast_spef"
+read_spef -corner fast $fast_spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $rc_script

@@ -33,6 +33,7 @@ step equivalence signoff run signoff/frer.toml --only equiv,rtl --out build/sign
 step eco-equivalence signoff run signoff/frer_eco.toml --only equiv,rtl,frozen --out build/signoff/ci-logic-eco
 step views make views
 step fill-negative make fill-gds-negative
+step metal-fill make fill fill-timing-check fill-timing-check-negative metal-fill-negative
 step power-groups-negative make power-groups-negative
 
 if [ "$failed" -gt 0 ]; then

@@ -5,10 +5,14 @@ design = "design.json"
 [vars]
 build = "build/frer"
 
+# the density rules run over 800 um windows of a 3 x 2 mm die
+patience = 4
+
 [files]
 synth = "$build/synth/frer.v"
 def = "$build/final/frer.def"
-gds = "$build/final/frer.gds"
+# the GDS with the block's own metal fill (scripts/metal_fill.py), as delivered
+gds = "$build/final/fill/frer.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +26,5 @@ sdc = ["constraints/shift.sdc"]
 # cells; signoff/frer_decks.toml runs them on this level's GDS (make drc-full)
 [decks]
 extra_rules = false
+# the kit's density rules on the delivered, filled GDS
+density = true

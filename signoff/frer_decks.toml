@@ -16,7 +16,13 @@ stage = "final"
 [files]
 synth = "$build/synth/frer.v"
 def = "$build/$stage/frer.def"
-gds = "$build/$stage/frer.gds"
+# the GDS with the block's own metal fill, as delivered
+gds = "$build/$stage/fill/frer.gds"
+
+# the filler rules of the extra deck (Fil.a1, .b, .d) read the fill; the
+# density rules run as well
+[decks]
+density = true
 
 [[mode]]
 name = "func"

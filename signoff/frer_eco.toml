@@ -7,10 +7,14 @@ design = "design.json"
 build = "build/frer"
 stage = "eco/round2"
 
+# the density rules run over 800 um windows of a 3 x 2 mm die
+patience = 4
+
 [files]
 synth = "$build/synth/frer.v"
 def = "$build/$stage/frer.def"
-gds = "$build/$stage/frer.gds"
+# the GDS with the block's own metal fill (scripts/metal_fill.py), as delivered
+gds = "$build/$stage/fill/frer.gds"
 
 # 6.154 ns core and 12.308 ns CSR clock, with the port budgets at the same
 # shares of the period
@@ -41,3 +45,5 @@ workload = "test=workload +period_ns=6.154"
 # cells; signoff/frer_decks.toml runs them on this level's GDS (make drc-full)
 [decks]
 extra_rules = false
+# the kit's density rules on the delivered, filled GDS
+density = true
