@@ -208,12 +208,13 @@ $(FILL_TIMING)/$(1)/$(TOP).def: $(BUILD)/$(1)/fill/$(TOP).gds scripts/fill_rects
 	    > $$(@D)/fill_copy.log 2>&1 || { tail -20 $$(@D)/fill_copy.log; exit 1; }
 	grep "^fill:" $$(@D)/fill_copy.log
 
-$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(FILL_TIMING)/$(1)/$(TOP).$(corner).spef) &: $(FILL_TIMING)/$(1)/$(TOP).def flow/extract.tcl flow/spef.tcl
+$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(FILL_TIMING)/$(1)/$(TOP).$(corner).spef) &: $(FILL_TIMING)/$(1)/$(TOP).def $(BUILD)/$(1)/$(TOP).slow_1p08V_125C.spef flow/extract.tcl flow/spef.tcl
 	FLOW_BUILD=$(FILL_TIMING) EXTRACT_STAGE=$(1) $$(OPEN_ROAD) flow/extract.tcl > $(FILL_TIMING)/$(1)/extract.log 2>&1 \
 	    || { tail -20 $(FILL_TIMING)/$(1)/extract.log; exit 1; }
 	grep "^extract:" $(FILL_TIMING)/$(1)/extract.log
 	scripts/spef_compare.py $(BUILD)/$(1)/$(TOP).slow_1p08V_125C.spef $(FILL_TIMING)/$(1)/$(TOP).slow_1p08V_125C.spef \
-	    > $(FILL_TIMING)/$(1)/compare_slow.txt; head -3 $(FILL_TIMING)/$(1)/compare_slow.txt
+	    > $(FILL_TIMING)/$(1)/compare_slow.txt || { cat $(FILL_TIMING)/$(1)/compare_slow.txt; exit 1; }
+	head -3 $(FILL_TIMING)/$(1)/compare_slow.txt
 
 $(FILL_TIMING)/$(1)/timing_$(2)/%/summary.rpt: $(FILL_TIMING)/$(1)/$(TOP).%.spef flow/corner_timing.tcl constraints/func.sdc
 	mkdir -p $$(@D)
