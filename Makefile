@@ -255,6 +255,12 @@ fill-timing-check-negative: $(call fill_summaries,final,$(ECO_PERIOD))
 	    test $$code -eq 2 || { echo "fill_slack gave exit $$code on a summary cut short, not 2"; exit 1; }
 	@echo "fill_slack failed on the base at $(ECO_PERIOD) ns and on a summary cut short, as it must"
 
+# a close view of the base's Metal3 and its filler over 60 x 40 um of logic;
+# runs/fill_zoom.png is this picture
+.PHONY: fill-picture
+fill-picture: $(BUILD)/final/fill/$(TOP).gds scripts/fill_picture.py
+	klayout -zz -r scripts/fill_picture.py -rd gds=$< -rd out=$(BUILD)/final/fill/zoom_metal3.png -rd layer=30 -rd box=1200,600,1260,640
+
 # the fill refuses a GDS that already holds filler
 metal-fill-negative: $(BUILD)/final/fill/$(TOP).gds
 	@mkdir -p $(FILL_TIMING)/negative
@@ -532,7 +538,7 @@ congestion-picture:
 
 # Fill and timing, on copies of the released layouts (doc/integration.rst,
 # "Antennas and fill"); none of these changes a layout.
-# FILL_LEVEL=final is the base, FILL_LEVEL=eco/round2 the B stepping.
+# FILL_LEVEL=final is the base, FILL_LEVEL=eco/round3 the B stepping.
 FILL_LEVEL ?= final
 FILL_NAME ?= fill
 FILL_ENV ?=

@@ -2,7 +2,7 @@
 # it with --only drc: make drc-full (the base) and make drc-full-eco (the B
 # stepping). The levels' own configurations leave the extra rules out
 # ([decks] extra_rules = false, as a release run above 10,000 cells does).
-# -D stage=eco/round2 takes the B stepping's database and GDS.
+# -D stage=eco/round3 takes the B stepping's database and GDS.
 include = "signoff/frer_common.toml"
 design = "design.json"
 

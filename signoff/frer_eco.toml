@@ -5,7 +5,7 @@ design = "design.json"
 # -D stage=eco/roundN signs off another round, -D stage=final the base at this clock
 [vars]
 build = "build/frer"
-stage = "eco/round2"
+stage = "eco/round3"
 
 # the density rules run over 800 um windows of a 3 x 2 mm die
 patience = 4
