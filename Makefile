@@ -319,11 +319,13 @@ SIGNOFF_ARGS ?=
 # beside it: the stricter antenna check runs before the sign-off runs, beside
 # the project's own checks (at release 1.0.1 it ran beside the ECO level's
 # sign-off run, which the kernel then stopped for memory).
+# The ECO rounds and the fill stages of both levels run side by side, and so
+# do the two antenna checks (6.6 to 6.7 GB each; runs/antenna.rst) beside the
+# project's own checks.
 signoff:
 	$(MAKE) gds check slack
-	$(MAKE) eco
-	$(MAKE) fill-timing-check
-	$(MAKE) -j2 antenna-strict-all signoff-checks
+	$(MAKE) -j2 eco fill-timing-check
+	$(MAKE) -j3 antenna-strict antenna-strict-eco signoff-checks
 	$(MAKE) signoff-runs
 
 .PHONY: signoff-checks
