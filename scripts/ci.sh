@@ -31,9 +31,9 @@ step netlist-checks make verify verify-negative NETLIST_STAGE=final
 step eco-netlist-checks make verify-eco
 step equivalence signoff run signoff/frer.toml --only equiv,rtl --out build/signoff/ci-logic
 step eco-equivalence signoff run signoff/frer_eco.toml --only equiv,rtl,frozen --out build/signoff/ci-logic-eco
+step metal-fill make fill fill-timing-check fill-timing-check-negative metal-fill-negative
 step views make views
 step fill-negative make fill-gds-negative
-step metal-fill make fill fill-timing-check fill-timing-check-negative metal-fill-negative
 step power-groups-negative make power-groups-negative
 
 if [ "$failed" -gt 0 ]; then
