@@ -159,58 +159,117 @@ SRAMs' input gates are counted through their GDS. The chip's own nets that
 end on the block's pins are the chip's to check, with the block's GDS in
 place.
 
-The block has no metal fill. Its cells carry the kit's filler cells in every
-free site, but Metal1 to TopMetal2 are not filled. The chip's fill must cover
-the block's area on every metal, keep the fill rules' distance to the block's
-wires and to its TopMetal1 straps, and fill the keep-out together with the
-cells that the chip places there. The kit's own fill script, run over the
-block as a chip runs it, draws such a fill (``runs/fill.rst``).
+From release 1.2 the block is delivered with its own metal fill, in the
+design's top cell of its GDS, on Metal1 to Metal5, TopMetal1 and TopMetal2,
+in the kit's filler datatype (22): 30 cells named ``frer_fill_LAYER_WxH``
+(sizes in nm), placed as about 670,000 instances and arrays. Releases 1.0 to
+1.1 had none. The fill keeps the kit's filler rules (1 to 5 um wide on
+Metal1 to Metal5, 5 to 10 um on TopMetal1 and TopMetal2, 0.42 and 3 um from
+other filler and from the layer's metal) and brings the block within the
+kit's density rules by itself (``runs/fill.rst``, section "The block's own
+metal fill"; sign-off's drc with the density rules reads the filled GDS):
 
-That fill does not bring the block within the kit's density rules on Metal1
-to Metal5. On filled copies of both steppings of release 1.1, sign-off's
-density rules measured 31.3% on Metal1 and 19.5 to 23.2% on Metal2 to
-Metal5, against a global minimum of 35%, and 24 to 34 of the 800 um windows
-on Metal2 to Metal5 stayed under 25%; Activ, GatPoly, TopMetal1 and
-TopMetal2 passed. Release 1.0.1's copies gave the same failures within 0.2
-points. The kit's fill adds only 1.9 to 4.7% of the die on Metal1 to Metal5
-around the block's wiring, so this is open on the block's side: a later release raises the
-block's own metal density.
-Until then, a chip that places this block cannot pass the density rules over
-it with the kit's fill alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block's own metal
+     - Block's fill
+     - Total over the die
+     - Worst 800 um window
+   * - Metal1
+     - 29.44%
+     - 16.47%
+     - 45.91%
+     - 41.58%
+   * - Metal2
+     - 15.12%
+     - 21.62%
+     - 36.74%
+     - 28.53%
+   * - Metal3
+     - 20.59%
+     - 16.42%
+     - 37.01%
+     - 27.75%
+   * - Metal4
+     - 17.34%
+     - 23.95%
+     - 41.29%
+     - 29.86%
+   * - Metal5
+     - 16.71%
+     - 31.53%
+     - 48.24%
+     - 33.31%
+   * - TopMetal1
+     - 13.13%
+     - 36.69%
+     - 49.82%
+     - 49.29%
+   * - TopMetal2
+     - 0.00%
+     - 34.11%
+     - 34.11%
+     - 33.68%
+
+What the chip keeps over the block:
+
+* The no-fill marker. The kit's no-fill layers (datatype 23) cover the
+  block's outline on every layer that it fills, less the keep-out on Metal1
+  to Metal5. The kit's fill script leaves those areas alone, so the chip's
+  run of it over the whole die adds nothing over the block. A chip fill
+  that does not read those layers must be kept off the block's outline by
+  other means.
+* The keep-out. The block draws neither wiring nor fill there on Metal1 to
+  Metal5, and the marker leaves it open, so the chip's fill and the cells
+  that the chip places there (process monitor, fuse bank) make its density.
+  The block's 800 um windows that hold the keep-out meet the 25% window
+  minimum on Metal2 to Metal5 even with the keep-out left empty (27.75% to
+  33.31%), and the die's global densities above count it empty.
+* The edge. The fill stays 1 um inside the block's outline; the chip's
+  shapes next to the block keep the filler rules' 0.42 um (Metal1 to
+  Metal5) and 3 um (TopMetal1, TopMetal2) from it.
+* TopMetal2, the chip's routing layer. The block has no wiring of its own
+  there. Its TopMetal2 fill leaves channels along the chip's supply straps
+  that the block's IR-drop analysis assumes (a VDD and VSS pair every 100 um
+  at 25 and 75 um from the block's bottom edge, for straps up to 10 um wide
+  with 3 um on either side). Where the chip routes other TopMetal2 wires
+  over the block, it may delete the block's TopMetal2 fill instances
+  (``frer_fill_TopMetal2_*``) under and beside them, 3 um from its wires, and
+  must then keep TopMetal2 within 25 to 70% over the block and in every 800
+  um window, with its own fill where needed. Nothing on Metal1 to TopMetal1
+  may be taken out.
 
 The fill's capacitance is in neither the block's timing views nor its
 sign-off: the extraction that both use leaves out fill that the database
-holds. What the chip's fill may cost is therefore given as a margin, from
-runs on copies of release 1.1's layouts (``runs/fill.rst``):
+holds. Each stepping is therefore also timed with its own fill drawn as
+grounded metal, which adds more to a wire's capacitance than the floating
+fill (``make fill-timing-check``), and its timing was closed with that fill
+counted (``runs/fill.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Stepping
-     - Setup slack at slow, no fill
-     - Rise of every signal wire's capacitance that the block takes before
-       setup slack at slow reaches zero (``make fill-sensitivity``)
-     - Setup slack at slow with the kit's metal fill drawn as grounded
-       metal (``make fill-kit``)
+     - Setup slack at slow, no fill / own fill
+     - Hold slack at fast, no fill / own fill
+     - Rise of every wire's capacitance beyond the fill at which setup
+       slack at slow reaches zero
    * - A, 6.4 ns
-     - +0.127 ns
-     - 5.04%
-     - +0.090 ns (wire capacitance +1.64%)
+     - +0.127 / +0.052 ns
+     - +0.127 / +0.122 ns
+     - +1.97%
    * - B, 6.154 ns
-     - +0.086 ns
-     - 4.10%
-     - +0.063 ns (wire capacitance +1.64%)
+     - +0.086 / +0.050 ns
+     - +0.127 / +0.122 ns
+     - +2.43%
 
-The chip's fill may draw the kit's fill over the block as it stands: no
-keep-away and no density cap beyond the kit's fill rules is needed. Drawn as
-grounded metal, which adds more to a wire's capacitance than the floating
-fill that the kit draws, it leaves both steppings more than 0.06 ns of setup
-slack at the slow corner. A fill that adds more than the rise in the table to
-the block's wires, for example fill tied to a supply, or a denser fill than
-the kit's script draws, must be timed with the block's layout and that fill
-extracted together. Hold is not at risk from fill: hold slack at the fast
-corner stays above 0.05 ns on both steppings even with half the wire
-capacitance, and fill only adds capacitance.
+The fill raises the block's wire capacitance by 11.75% at the slow corner,
+clock nets included (up to 34% on a leaf of the register tree). Hold was
+measured with the fill, not argued: it loses 0.005 ns on both steppings.
+The views' timing (Liberty and SPEF) is that of the layout without fill, as
+sign-off's is; the figures above say what the fill costs.
 
 Keep-out
 --------
@@ -242,7 +301,7 @@ The chip receives two steppings of the block.
      - ``build/frer/views``
    * - B
      - 162.5 MHz (6.154 ns, CSR 12.308 ns)
-     - the base after the timing ECO, ``build/frer/eco/round2``
+     - the base after the timing ECO, ``build/frer/eco/round3``
      - ``build/frer/views_eco``
 
 From release 1.0.1 on, the B stepping is the second ECO round, which repairs
@@ -250,7 +309,11 @@ setup with a margin for the chip's metal fill; release 1.0 handed over the
 first round. Release 1.1 rebuilds the base from RTL with more clock gates for
 power (pins, timing budgets and behaviour unchanged) and makes the B stepping
 again by two ECO rounds on it, which together change 96 of the base's
-144,967 instances. The figures of this chapter are those of release 1.1's
+144,967 instances. Release 1.2 keeps release 1.1's base, delivers both
+steppings with their own metal fill, and adds a third ECO round that closes
+the B stepping's setup with that fill counted (114 instances changed in all).
+The GDS of each stepping is its folder's ``fill/frer.gds``, which the views'
+``frer.gds`` copies. The figures of this chapter are those of release 1.2's
 layouts, except where a section names another release.
 
 The ECO only resizes, buffers and moves cells, on at most 3% of the

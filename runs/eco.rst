@@ -248,3 +248,43 @@ its placement left an input port unbuffered) showed why the ECO's setup
 repairs are held to the cells of failing paths (``tools/hooks``): there the
 first try of round 2 resized 2,934 cells, most on paths that met, where the
 held repair changed 139.
+
+Release 1.2: a round with the fill counted
+------------------------------------------
+
+Release 1.2 keeps release 1.1's base and its two rounds, and draws the
+block's own metal fill on each level (``runs/fill.rst``, section "The
+block's own metal fill"). Timed with its fill drawn as grounded metal, round
+2 misses setup at slow by 0.063 ns (4 ends), so round 3 repairs it on the
+extraction of round 2's fill copy, at the slow and the fast corner
+(``ECO_FILL_3`` in the Makefile). Working build of commit a0de387:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Setup WNS, slow, flow's timing, no fill
+     - Setup WNS, slow, own fill as grounded metal
+     - Hold WNS, fast, no fill / own fill
+     - Changed in round / total
+   * - 2
+     - as in release 1.1
+     - +0.086 ns
+     - -0.063 ns
+     - +0.127 / +0.122 ns
+     - 77 / 96 (0.066%)
+   * - 3
+     - 18 cells resized (16 up, 2 down), 42 nets routed again, on round 2's
+       fill extraction (started at -0.062 ns so read)
+     - +0.086 ns
+     - +0.050 ns
+     - +0.127 / +0.122 ns
+     - 18 / 114 (0.079%)
+
+Round 3's repair counted +0.050 ns with its 0.05 ns margin; round 3, routed,
+streamed, filled again and timed with its own new fill, gave the same +0.050
+ns, so no fourth round was needed. ``make eco-count`` counted 114 of 144,967
+base instances changed in three rounds (0.079%, limit 3%), and ``make
+physical-frozen`` passed (13 macros, 146,208 special wiring shapes and both
+supply pins unchanged).

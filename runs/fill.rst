@@ -1,12 +1,15 @@
 Fill and timing
 ===============
 
-The block is delivered without metal fill: its free sites hold the kit's
-filler cells, but nothing fills Metal1 to TopMetal2, and the timing of both
-steppings was closed on an extraction without fill. The chip fills the whole
-die with the kit's fill script. These runs bound what that fill does to the
-block, on copies of the released layouts; none of them changes a layout. All
-figures come from runs in the working build of commits 275f298 and 56999bd
+Releases 1.0 to 1.1 were delivered without metal fill: their free sites hold
+the kit's filler cells, but nothing fills Metal1 to TopMetal2, and the timing
+of both steppings was closed on an extraction without fill. The chip was to
+fill the whole die with the kit's fill script. The sections up to "Release
+1.1's layouts against the density rules" bound what that fill does to the
+block, on copies of the released layouts; none of them changes a layout.
+From release 1.2 the block carries its own metal fill: see the section "The
+block's own metal fill" at the end. The figures of the first sections come
+from runs in the working build of commits 275f298 and 56999bd
 (the base of release 1.0, unchanged since, and the B stepping's ECO round 2),
 whose DEFs are the same files as the clean checkout's of release 1.0.1
 (equal MD5 sums).
@@ -443,3 +446,250 @@ stepping, 21.49% on the base):
 Release 1.1 does not change the density gap: Metal1 to Metal5 stay 3.7 to
 15.5 points under the 35% minimum with the kit's metal fill, and the
 block's own metal density remains open, as above.
+
+The block's own metal fill
+--------------------------
+
+From release 1.2 the block is delivered filled. ``scripts/metal_fill.py``
+runs as a stage after each level's GDS (``make fill``; the base's
+``final/fill/frer.gds`` and each ECO round's ``eco/roundN/fill/frer.gds``)
+and draws filler in the kit's filler datatype (22) in the design's top cell
+on Metal1 to Metal5, TopMetal1 and TopMetal2, from the kit's filler rules
+(main and extra rule decks, the sections on metal and top metal filler):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Filler width
+     - Largest filler (bounding box of a merged polygon)
+     - Filler to filler
+     - Filler to the layer's metal
+     - Shapes drawn (preferred direction x across it, um)
+   * - Metal1 to Metal5
+     - at least 1 um (M\ *n*\ Fil.a1)
+     - 5 um (M\ *n*\ Fil.a2)
+     - 0.42 um (M\ *n*\ Fil.b)
+     - 0.42 um (M\ *n*\ Fil.c)
+     - 5 x 2, 5 x 1, 3 x 1, 2 x 1, 1 x 1
+   * - TopMetal1, TopMetal2
+     - at least 5 um (TM\ *n*\ Fil.a)
+     - 10 um (TM\ *n*\ Fil.a1)
+     - 3 um (TM\ *n*\ Fil.b)
+     - 3 um (TM\ *n*\ Fil.c)
+     - 10 x 10, 10 x 5, 5 x 5
+
+The rule against TRANS (M\ *n*\ Fil.d) has nothing to meet: the block has no
+bipolar devices. Each layer is filled in passes, from the largest shape to the
+smallest, each shape long along the layer's preferred direction. A pass
+places its shape wherever it fits in what the layer's own shapes and the
+earlier passes leave free, with the spacings above, and moves its pattern's
+origin until no more fit (KLayout's ``fill_region_multi``), so that the
+shapes follow the gaps between the wires rather than one grid. The die is
+filled in 150 um tiles on 8 processes; each tile fills its box less half the
+filler spacing on each side, so that the filler of neighbouring tiles keeps
+its spacing. Nothing is filled in the keep-out on Metal1 to Metal5 (the DEF's
+routing blockages, with 1 um round them), inside an SRAM's outline (with 1
+um) on Metal1 to Metal4, the layers that the SRAMs' own layout uses, or
+within 1 um of the die's edge. On TopMetal2, channels are left along the
+chip's supply straps, a VDD and VSS pair every 100 um at 25 and 75 um
+(``flow/power_sources.py``, whose crossings feed sign-off's IR drop), each
+wide enough for a strap of up to 10 um with the 3 um filler spacing on
+either side. The kit's no-fill marker (datatype 23) covers the die on each
+filled layer, less the keep-out on Metal1 to Metal5, so that the chip's run
+of the kit's fill script leaves the block's area alone and still fills the
+keep-out.
+
+The shapes are 30 cells (one for each layer and size) placed in the top cell
+as 670,360 instances, 212,429 of them arrays: 1,312,544 shapes on the base.
+The filled GDS of the base is 240.4 MB against 201.8 MB without fill; the
+stage takes 135 to 190 s.
+
+Density by layer, from the stage's own report (``fill/density.rpt``: own
+metal is the drawing layer, the SRAMs' shapes included; windows of 800 um
+placed as the kit's density deck places them, every 400 um from the lower
+left and a last row and column on the die's top and right edges). The base
+and the B stepping (ECO round 3) agree to 0.01 point on every layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Own metal
+     - Fill
+     - Total
+     - Worst 800 um window (lower left corner, um)
+     - Rule: global, window
+   * - Metal1
+     - 29.44%
+     - 16.47%
+     - 45.91%
+     - 41.58% (1600, 400)
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 15.12%
+     - 21.62%
+     - 36.74%
+     - 28.53% (1600, 800)
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 20.59%
+     - 16.42%
+     - 37.01% (B: 37.02%)
+     - 27.75% (1600, 800)
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 17.34%
+     - 23.95%
+     - 41.29%
+     - 29.86% (1600, 800)
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 16.71%
+     - 31.53%
+     - 48.24%
+     - 33.31% (1600, 800)
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 13.13%
+     - 36.69%
+     - 49.82%
+     - 49.29% (2199, 1351)
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%
+     - 34.11%
+     - 34.11%
+     - 33.68% (400, 1351)
+     - 25 to 70%
+
+The worst window of Metal2 to Metal5 is the one that holds the keep-out,
+which has neither metal nor fill on those layers. Before the block's own
+fill, with the kit's metal fill, the same layers measured 31.3% (Metal1) and
+19.5 to 23.2% (Metal2 to Metal5) over the die (section above).
+
+Judged on a copy first
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before the stage went into the flow, a copy of the base filled by the
+script as first written, before its TopMetal2 channels were added in commit
+a0de387 (TopMetal2 fill 53.72% of the die; every other layer's shapes the
+same as above), was checked by sign-off's drc with the density rules
+(``make fill-drc FILL_GDS_DIR=build/fillcheck/own``, ``signoff/frer_fill.toml``)
+and by sign-off's lvs alone (``--only lvs`` with the same configuration):
+
+* drc: PASS, 3 of 3 items, 1900 s (31 min 45 s wall, 8.3 GB at most in one
+  process). No rule of the main deck fired on the filler or on the no-fill
+  marker. The density table of the kit's deck gave Activ 35.44%, GatPoly
+  21.49%, Metal1 45.92%, Metal2 36.74%, Metal3 37.01%, Metal4 41.29%,
+  Metal5 48.24%, TopMetal1 49.82%, TopMetal2 53.72%, the figures of the
+  stage's own report to 0.01 point, and no window failed.
+* lvs: PASS, 11 of 11 items, 1533 s (25 min 36 s wall, 6.8 GB at most).
+
+Release 1.1's runs of the same checks without fill took 1670 s (drc, in a
+whole release run) and are not broken down further in its record.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction leaves fill out (section "Sign-off's extraction"), so
+``make fill-timing-check`` times each level with its own fill drawn as VSS
+wiring in a copy of its DEF (``scripts/fill_rects.py``,
+``flow/fill_copy.tcl``), extracted as the flow extracts the layout and timed
+by the flow's corner timing, which agrees with sign-off's
+(``runs/correlation.rst``); ``scripts/fill_slack.py`` fails on negative setup
+slack at slow or hold slack at fast, and on a summary that is missing or does
+not parse. Its failing cases (``make fill-timing-check-negative``): the base
+with its fill timed at the B stepping's 6.154 ns must fail, and a summary cut
+short must fail as unreadable.
+
+The fill raises the wire capacitance of the slow extraction by 11.75% (base:
+1966.592 to 2197.650 pF; 136,899 of 145,928 nets change), seven times the
+kit's metal fill (+1.64%). The largest rise on one net is +142.9 fF
+(+55.5%, ``scan_out_buffered_15``); the clock nets ``clknet_2_1__f_clk``
+and ``clknet_3_1__f_clk`` rise by 30 to 34%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS at slow, no fill
+     - Setup WNS at slow, own fill as grounded metal
+     - Hold WNS at fast, no fill
+     - Hold WNS at fast, own fill as grounded metal
+   * - A, base, 6.4 ns
+     - +0.127 ns
+     - +0.052 ns
+     - +0.127 ns
+     - +0.122 ns
+   * - B, ECO round 2 of release 1.1, 6.154 ns
+     - +0.086 ns
+     - -0.063 ns (4 ends, TNS -0.120 ns)
+     - +0.127 ns
+     - +0.122 ns
+   * - B, ECO round 3, 6.154 ns
+     - +0.086 ns
+     - +0.050 ns
+     - +0.127 ns
+     - +0.122 ns
+
+The base keeps +0.052 ns with its fill, though its sensitivity run above put
+zero at +5.04% of every wire's capacitance: the fill's rise differs from net
+to net, so that uniform figure does not predict it, and only the timing with
+the fill drawn is taken as the result. Release 1.1's B stepping missed by 0.063 ns, so ECO round 3
+(``ECO_FILL_3`` in the Makefile) repairs round 2 on the extraction of round
+2's fill copy at both corners (``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF`` of
+``flow/eco.tcl``). It started at -0.062 ns and resized 18 cells (16 up, 2
+down), which its repair counted at +0.050 ns with the round's 0.05 ns margin;
+42 nets were routed again. Round 3 was then streamed, filled again and
+timed with its own new fill: +0.050 ns, as the repair had counted, so no
+fourth round was needed. The three rounds change 114 of 144,967 instances
+(0.079%; ``make eco-count``). Figures from ``make fill-timing-check`` and
+``make eco`` in the working build of commit a0de387.
+
+The margin left beyond the fill, by ``scripts/fill_sensitivity.py`` on each
+level's fill copy (``--build build/frer/fill_timing``, slow corner, setup;
+every wire capacitance of the copy's extraction, the fill's share included,
+scaled by one factor; working build of commit a0de387):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, with its own fill as grounded metal
+     - Setup WNS at slow
+     - Rise at which setup WNS reaches zero
+   * - A, base, 6.4 ns
+     - +0.052 ns
+     - +1.97% (+5% gave -0.080 ns)
+   * - B, ECO round 3, 6.154 ns
+     - +0.050 ns
+     - +2.43% (+5% gave -0.055 ns)
+
+So both steppings keep about 2% of wire capacitance beyond their own fill
+drawn as grounded metal, which is itself taken as the bound of the floating
+fill (section "Fill drawn as grounded metal").
+
+Power with the fill counted, as a figure only: sign-off's power check run
+alone on each level's fill copy (``signoff run signoff/frer.toml --only
+power -D build=build/frer/fill_timing``, and ``signoff/frer_eco.toml`` with
+``-D stage=eco/round3``; the copy's ``synth`` and ``fill/frer.gds`` are
+links to the level's own). Sign-off's extraction of the copy reads the fill
+drawn as VSS wiring: its typical SPEF of the base holds 1962.188 pF of wire
+capacitance against 1755.886 pF without fill (+11.75%), the same as the
+flow's extraction of the copy. The same workload then gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off power, no fill
+     - The same workload with the own fill as grounded metal
+   * - A, base, 6.4 ns
+     - 160.30 mW
+     - 162.66 mW (+1.5%)
+   * - B, ECO round 3, 6.154 ns
+     - 166.69 mW
+     - 169.14 mW (+1.5%)
+
+Each run took about 7.5 minutes and 2.2 GB. Sign-off's own power, which
+the limits judge, reads the layout without fill.

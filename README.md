@@ -12,20 +12,60 @@ stepping at 156.25 MHz, which is the base, and the B stepping at 162.5 MHz,
 which is the base after a timing ECO. Both are signed off as release 1.1
 (commit 1953427), which lowers the workload power by 8% against release 1.0;
 releases 1.0 (commit c101f2e) and 1.0.1 (commit ebba067) stay buildable from
-their own checkouts.
+their own checkouts. The layouts that this commit builds, for release 1.2,
+carry the block's own metal fill, which brings both steppings within the
+kit's density rules, and a third ECO round that closes the B stepping's
+timing with that fill counted; they are not signed off by a release run yet
+(see Status).
 
 ![B stepping layout](runs/layout.png)
 
-The B stepping's layout of release 1.1, made in the working build at commit
-75e5669, whose DEFs the release commit rebuilds unchanged: 2979 x 2128 um of
-core, lanes in the west, the four bank columns on the north and south edges,
-the 250 um keep-out in the middle band, the sequence generator's macro in the
-north-west corner. The 96 cells that
-the two ECO rounds resized are marked with 40 um squares. The picture is made
-by `make picture-eco` and scaled to 800 pixels; the base alone is in
-`runs/layout_base.png`.
+The B stepping's layout as built for release 1.2 in the working build at
+commit a0de387: 2979 x 2128 um of core, lanes in the west, the four bank
+columns on the north and south edges, the 250 um keep-out in the middle band,
+the sequence generator's macro in the north-west corner. The 114 cells that
+the three ECO rounds resized are marked with 40 um squares. The picture is
+made from the DEF by `make picture-eco` and scaled to 800 pixels, so it shows
+no fill; the base alone is in `runs/layout_base.png`.
+
+![Metal3 and its fill](runs/fill_zoom.png)
+
+60 x 40 um of the base's Metal3 (blue) and the block's own Metal3 fill
+(orange) over logic at (1200, 600) um, from the filled GDS of the working
+build at commit a0de387, by `make fill-picture`: shapes 1 to 5 um long along
+the layer's direction, fitted into the gaps that keep 0.42 um from the wires.
 
 ## Targets and results
+
+### Release 1.2, as built (not released yet)
+
+Release 1.2 keeps release 1.1's base (the same DEF), delivers both
+steppings with the block's own metal fill (`scripts/metal_fill.py`, a stage
+after each level's GDS), and adds a third ECO round that closes the B
+stepping's setup with its fill counted. The figures below are from the
+working build at commit a0de387 (fill, ECO round 3, timing with the fill)
+and from sign-off's record runs of the B stepping at commit 5949476 (`--only
+slack,placement,size,exceptions,power,electrical --record`, then `--only
+routing,clocks --record`); the base's recorded figures are release 1.1's,
+since its DEF is the same. No whole sign-off run has read the filled GDS of
+either level yet: that is the release run (see Status).
+
+| Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | not yet | not yet | |
+| Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.74, 37.01, 41.29, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the base gave the same |
+| Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.53, 27.75, 29.86, 33.31% | the same | fill stage's report |
+| Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
+| Density rules and main DRC deck with the fill | no marker | PASS on a copy of the base filled without the TopMetal2 channels (1900 s, 8.3 GB); lvs on it PASS (1533 s, 6.8 GB) | not run | `make fill-drc`, `runs/fill.rst` |
+| Setup at slow, own fill as grounded metal | slack >= 0 | +0.052 ns (no fill: +0.127) | +0.050 ns (no fill: +0.086) | `make fill-timing-check` |
+| Hold at fast, own fill as grounded metal | slack >= 0 | +0.122 ns (no fill: +0.127) | +0.122 ns (no fill: +0.127) | `make fill-timing-check` |
+| Margin beyond the fill | none | +1.97% of wire capacitance | +2.43% | `scripts/fill_sensitivity.py` on the fill copies |
+| Power, workload, typical | at most 165.7 and 172.3 mW | 160.30 mW (release 1.1's record); 162.66 mW with the fill as grounded metal, a figure only | 166.69 mW; 169.14 mW with the fill as grounded metal, a figure only | sign-off power; `--only power` on the fill copies |
+| Setup / hold at sign-off, no fill | slack >= 0 | +0.127 / +0.127 ns | +0.086 / +0.127 ns | sign-off slack, record runs |
+| Electrical, routing, clocks | clean | clean (release 1.1's runs) | clean; 11.087 m of wire; cell area 2,856,570 um2 | sign-off electrical, routing, clocks, placement, record runs |
+| Instances changed by the ECO | <= 3% of the base's | | 114 of 144,967 (0.079%) in three rounds | `make eco-count`, `runs/eco.rst` |
+
+### Release 1.1, the release that stands
 
 Release 1.1 is commit 1953427. Both levels gave SIGNOFF PASS with
 `--release` in `make signoff SIGNOFF_ARGS=--release` from a clean checkout
@@ -106,6 +146,33 @@ The integration notes (`doc/integration.rst`) give release 1.1's figures.
 
 ## Status
 
+Release 1.2 is built but not released: this commit's layouts carry the
+block's own metal fill and ECO round 3, and their timing with the fill is
+closed (`runs/fill.rst`, `runs/eco.rst`). What it still needs is the release
+itself: `make signoff SIGNOFF_ARGS=--release` from a clean checkout, whose
+whole sign-off runs read the filled GDS of both levels with the density
+rules, and `make drc-full` and `make drc-full-eco` (the kit's extra rules,
+which hold the filler rules Fil.a1, .b and .d) on both filled GDS.
+
+Release 1.2 against release 1.1:
+
+* The block's own metal fill on Metal1 to Metal5, TopMetal1 and TopMetal2,
+  drawn by `scripts/metal_fill.py` after each level's GDS, fitted into the
+  gaps of each layer's wiring by the kit's filler rules; nothing in the
+  keep-out on Metal1 to Metal5, over the SRAMs on Metal1 to Metal4 or in the
+  channels of the chip's TopMetal2 supply straps; the kit's no-fill marker
+  over what the block fills. Metal1 to Metal5 reach 36.7 to 48.2% of the die
+  (at least 27.75% in every 800 um window), where the kit's fill had left
+  19.5 to 31.3%.
+* Sign-off reads the filled GDS of both levels with the density rules
+  (`[decks] density = true`), and so does `make drc-full`.
+* Each level is timed with its own fill drawn as grounded metal (`make
+  fill-timing-check`, in `make signoff` and CI, with its failing cases).
+* ECO round 3 repairs the B stepping on round 2's extraction with its fill
+  (18 cells resized): setup with the fill from -0.063 to +0.050 ns.
+* The integration notes say what the chip keeps over the filled block
+  (`doc/integration.rst`, section "Antennas and fill").
+
 Release 1.1 is commit 1953427 and is the release that stands: both levels
 gave SIGNOFF PASS with `--release` in a clean checkout of it, after record
 runs of their own (`runs/release-1.1.rst`). Its first attempt, commit
@@ -155,22 +222,20 @@ Open:
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
-* Metal density: copies of both steppings of releases 1.0.1 and 1.1 filled
-  by the kit's metal fill fail sign-off's density rules on Metal1 to Metal5
-  (release 1.1: 19.5 to 31.3% of the die against a 35% minimum; 24 to 34 of
-  the 800 um windows under 25% on Metal2 to Metal5). The block must raise its
-  own metal density (supply stripes on Metal2 to Metal5, or its own fill
-  between its wires), which needs a new base and ECO round
+* Release 1.2 is not released: no whole sign-off run has read the filled
+  GDS yet, nor have the kit's extra rules (see Status). Sign-off's drc with
+  the density rules and its lvs passed on a filled copy of the base only
   (`runs/fill.rst`).
-* Release 1.1's B stepping keeps less margin for metal fill than release
-  1.0.1's: setup slack reaches zero at +4.10% of wire capacitance (8.02%
-  before), though its second ECO round repaired with +6%; the kit's fill
-  adds 1.637% (`runs/fill.rst`). On the end that fails first, about 0.1 ns
-  of what the repair counted was lost when the router took a resized cell's
-  input net on a 34% longer detour; the ECO's repair reads a net's old wires
-  before it is routed again.
-* The kit's Activ and GatPoly fill step was not run to its end (20.5 GB
-  after 7 minutes, stopped for memory).
+* Metal density of releases 1.0.1 and 1.1: their layouts, filled by the
+  kit's metal fill, fail sign-off's density rules on Metal1 to Metal5
+  (`runs/fill.rst`); release 1.2's own fill is what mends it.
+* The margin left beyond the block's own fill, drawn as grounded metal, is
+  about 2% of wire capacitance (+1.97% on the base, +2.43% on the B
+  stepping). The grounded fill is taken as the bound of the floating fill,
+  which was not extracted.
+* Activ stands at 35.44% of the die against the 35% minimum, with no Activ
+  fill; the kit's Activ and GatPoly fill step was not run to its end (20.5
+  GB after 7 minutes, stopped for memory), and the block draws none.
 * The pipeline Murphi model bounds its traffic to stay under five minutes
   (`doc/models.rst`).
 * Surviving mutants of the locked testbench: the release runs leave
@@ -189,14 +254,19 @@ placed layout and the slack gate, the ECO round with the checks of macro
 places, special wiring and changed instances and their failing cases, the
 clock-group check, the scan shift and four-state checks on both netlists,
 sign-off's equivalence and RTL proofs for both levels (and the frozen check of
-the ECO level), the hand-off views of both databases, and the failing cases
-of the fill scripts and of the power grouping. CI's run of `.ci/run` on a
-clean checkout of commit 884ceb8, with all twelve steps above (both ECO
-rounds among them), passed in 3221 s (54 minutes); a run of `.ci/run` on a
-clean checkout of commit 6b1082c on the same machine passed all twelve in
-40 minutes.
+the ECO level), the hand-off views of both databases, the failing cases
+of the fill scripts and of the power grouping, and the block's own metal
+fill of both levels with their timing with that fill and its failing cases
+(thirteen steps). CI's run of `.ci/run` on a clean checkout of commit
+884ceb8, with the twelve steps of that time (both ECO rounds among them),
+passed in 3221 s (54 minutes); a run of `.ci/run` on a clean checkout of
+commit 6b1082c on the same machine passed all twelve in 40 minutes. The
+fill step and ECO round 3 add the fill, its extraction and its timing of
+three layouts; `.ci/run` has not been timed with them yet.
 
-`make signoff` rebuilds both databases from committed files, runs the
+`make signoff` rebuilds both databases from committed files, fills both
+(`make fill`) and times each with its fill drawn as grounded metal (`make
+fill-timing-check`), runs the
 stricter antenna check of both GDS beside the hand-off views and the
 project's own checks (scan shift, four-state reset, clock groups; macro
 places, special wiring and changed instances run with the ECO), and then the
@@ -212,10 +282,12 @@ recorded first by runs with `--record`. `make model`
 runs the protocol models (outside CI, needs the `rumur` package).
 
 Outside `make signoff`, each on the layouts as they stand: `make drc-full`
-and `make drc-full-eco` (the kit's extra DRC rules, about 1 h 45 min and
-25 GB each, one at a time), `make fill-extract`, `fill-kit`,
-`fill-sensitivity`, `fill-parasitics`, `fill-gds` and `fill-drc` with
-`FILL_LEVEL=final` or `FILL_LEVEL=eco/round2` (`runs/fill.rst`).
+and `make drc-full-eco` (the kit's extra DRC rules on the filled GDS, about 1
+h 45 min and 25 GB each without fill, one at a time), `make fill-picture`,
+`make fill-extract`, `fill-kit`, `fill-sensitivity`, `fill-parasitics`,
+`fill-gds` and `fill-drc` with `FILL_LEVEL=final` or `FILL_LEVEL=eco/round3`
+(`runs/fill.rst`). The GDS that each level delivers and that sign-off reads
+is `build/frer/final/fill/frer.gds` and `build/frer/eco/round3/fill/frer.gds`.
 
 The project needs the `signoff` command, which is the sign-off, the
 synthesis, layout and simulation tools that `tools/README.rst` lists with
