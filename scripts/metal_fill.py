@@ -21,11 +21,14 @@ metal filler):
 Each layer is filled in passes, from the largest shape to the smallest, each
 shape long along the layer's preferred direction. A pass places its shape
 wherever it fits, with its pattern's origin moved until no more fit
-(KLayout's fill_region_multi), in what the earlier passes left with their
-spacing kept. The shapes are cells, placed as instances and arrays in the
-top cell, so that the GDS stays small. The die is filled in tiles side by
-side; a tile fills its box less half the filler spacing on each side, so
-that filler of neighbouring tiles keeps its spacing.
+(KLayout's fill_region_multi), in what the earlier passes left. Shapes of
+different pattern origins can come closer to each other than the margin
+that the call is given, so each tile's filler is then checked against the
+filler spacing, and every shape that takes part in a fault is dropped. The
+shapes are cells, placed as instances and arrays in the top cell, so that the
+GDS stays small. The die is filled in tiles side by side; a tile fills its
+box less half the filler spacing on each side, so that filler of
+neighbouring tiles keeps its spacing.
 
 Nothing is filled:
   * in the keep-out (the DEF's routing blockages on Metal1 to Metal5), or
@@ -172,9 +175,40 @@ def fill_tile(job):
         cell.fill_region_multi(free, shape.cell_index(), db.Box(0, 0, w, h), db.Vector(w + gap, 0), db.Vector(0, h + gap),
                                db.Vector(gap, gap), remaining, db.Box())
         free = remaining
+    arrays = []
     for inst in cell.each_inst():
         array = inst.cell_inst
         w, h = cells[array.cell_index]
+        arrays.append((w, h, array))
+    # Shapes placed with different pattern origins, by the iterations of one
+    # pass or by two passes, can come closer than the margin given (down to
+    # half of it was seen), so every shape that takes part in a spacing
+    # fault among the tile's filler is dropped, and the tile is checked again.
+    while True:
+        shapes = db.Region()
+        for w, h, array in arrays:
+            for trans in array.each_trans():
+                shapes.insert(db.Box(0, 0, w, h).transformed(trans))
+        if shapes.merged().count() != shapes.count():
+            raise RuntimeError("filler shapes touch in a %s tile at %s" % (name, tile))
+        faults = shapes.space_check(gap)
+        if faults.is_empty():
+            break
+        markers = faults.polygons(1)
+        kept = []
+        for w, h, array in arrays:
+            boxes = [(trans, db.Box(0, 0, w, h).transformed(trans)) for trans in array.each_trans()]
+            bad = [trans for trans, box in boxes if not (db.Region(box) & markers).is_empty()]
+            if not bad:
+                kept.append((w, h, array))
+                continue
+            for trans, box in boxes:
+                if trans not in bad:
+                    kept.append((w, h, db.CellInstArray(array.cell_index, trans)))
+        if len(kept) == len(arrays) and sum(a.size() for _, _, a in kept) == sum(a.size() for _, _, a in arrays):
+            raise RuntimeError("spacing faults in a %s tile that no shape could be dropped for" % name)
+        arrays = kept
+    for w, h, array in arrays:
         placed.append((w, h, array.trans.disp.x, array.trans.disp.y,
                        array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
     return name, placed
