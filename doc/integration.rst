@@ -184,19 +184,19 @@ metal fill"; sign-off's drc with the density rules reads the filled GDS):
      - 41.58%
    * - Metal2
      - 15.12%
-     - 21.62%
-     - 36.74%
-     - 28.53%
+     - 21.59%
+     - 36.72%
+     - 28.51%
    * - Metal3
      - 20.59%
-     - 16.42%
-     - 37.01%
-     - 27.75%
+     - 16.39%
+     - 36.99%
+     - 27.72%
    * - Metal4
      - 17.34%
-     - 23.95%
-     - 41.29%
-     - 29.86%
+     - 23.94%
+     - 41.28%
+     - 29.85%
    * - Metal5
      - 16.71%
      - 31.53%
@@ -225,7 +225,7 @@ What the chip keeps over the block:
   Metal5, and the marker leaves it open, so the chip's fill and the cells
   that the chip places there (process monitor, fuse bank) make its density.
   The block's 800 um windows that hold the keep-out meet the 25% window
-  minimum on Metal2 to Metal5 even with the keep-out left empty (27.75% to
+  minimum on Metal2 to Metal5 even with the keep-out left empty (27.72% to
   33.31%), and the die's global densities above count it empty.
 * The edge. The fill stays 1 um inside the block's outline; the chip's
   shapes next to the block keep the filler rules' 0.42 um (Metal1 to
@@ -265,7 +265,7 @@ counted (``runs/fill.rst``):
      - +0.127 / +0.122 ns
      - +2.43%
 
-The fill raises the block's wire capacitance by 11.75% at the slow corner,
+The fill raises the block's wire capacitance by 11.74% at the slow corner,
 clock nets included (up to 34% on a leaf of the register tree). Hold was
 measured with the fill, not argued: it loses 0.005 ns on both steppings.
 The views' timing (Liberty and SPEF) is that of the layout without fill, as
@@ -311,7 +311,7 @@ power (pins, timing budgets and behaviour unchanged) and makes the B stepping
 again by two ECO rounds on it, which together change 96 of the base's
 144,967 instances. Release 1.2 keeps release 1.1's base, delivers both
 steppings with their own metal fill, and adds a third ECO round that closes
-the B stepping's setup with that fill counted (114 instances changed in all).
+the B stepping's setup with that fill counted (112 instances changed in all).
 The GDS of each stepping is its folder's ``fill/frer.gds``, which the views'
 ``frer.gds`` copies. The figures of this chapter are those of release 1.2's
 layouts, except where a section names another release.

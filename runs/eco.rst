@@ -257,7 +257,7 @@ block's own metal fill on each level (``runs/fill.rst``, section "The
 block's own metal fill"). Timed with its fill drawn as grounded metal, round
 2 misses setup at slow by 0.063 ns (4 ends), so round 3 repairs it on the
 extraction of round 2's fill copy, at the slow and the fast corner
-(``ECO_FILL_3`` in the Makefile). Working build of commit a0de387:
+(``ECO_FILL_3`` in the Makefile). Working build of commit 78e50eb:
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +275,22 @@ extraction of round 2's fill copy, at the slow and the fast corner
      - +0.127 / +0.122 ns
      - 77 / 96 (0.066%)
    * - 3
-     - 18 cells resized (16 up, 2 down), 42 nets routed again, on round 2's
+     - 16 cells resized (15 up, 1 down), 42 nets routed again, on round 2's
        fill extraction (started at -0.062 ns so read)
      - +0.086 ns
      - +0.050 ns
      - +0.127 / +0.122 ns
-     - 18 / 114 (0.079%)
+     - 16 / 112 (0.077%)
 
 Round 3's repair counted +0.050 ns with its 0.05 ns margin; round 3, routed,
 streamed, filled again and timed with its own new fill, gave the same +0.050
-ns, so no fourth round was needed. ``make eco-count`` counted 114 of 144,967
-base instances changed in three rounds (0.079%, limit 3%), and ``make
+ns, so no fourth round was needed. ``make eco-count`` counted 112 of 144,967
+base instances changed in three rounds (0.077%, limit 3%), and ``make
 physical-frozen`` passed (13 macros, 146,208 special wiring shapes and both
 supply pins unchanged).
+
+The round 2 row with fill is from a copy filled before the fill's spacing
+faults were mended (``runs/fill.rst``, "The kit's extra rules on the first
+fill"); on the mended fill, round 3's timer read -0.062 ns at its start. A
+first round 3 on the unmended fill (commit a0de387) had resized 18 cells and
+given +0.050 ns with its fill as well; it was replaced by this one.

@@ -485,7 +485,11 @@ smallest, each shape long along the layer's preferred direction. A pass
 places its shape wherever it fits in what the layer's own shapes and the
 earlier passes leave free, with the spacings above, and moves its pattern's
 origin until no more fit (KLayout's ``fill_region_multi``), so that the
-shapes follow the gaps between the wires rather than one grid. The die is
+shapes follow the gaps between the wires rather than one grid. Shapes of
+different pattern origins can come closer than the margin that the call is
+given (down to 0.21 um, half of it, was seen), so each tile's filler is then
+checked against the filler spacing and every shape that takes part in a
+fault is dropped (next subsection but one). The die is
 filled in 150 um tiles on 8 processes; each tile fills its box less half the
 filler spacing on each side, so that the filler of neighbouring tiles keeps
 its spacing. Nothing is filled in the keep-out on Metal1 to Metal5 (the DEF's
@@ -501,15 +505,16 @@ of the kit's fill script leaves the block's area alone and still fills the
 keep-out.
 
 The shapes are 30 cells (one for each layer and size) placed in the top cell
-as 670,360 instances, 212,429 of them arrays: 1,312,544 shapes on the base.
-The filled GDS of the base is 240.4 MB against 201.8 MB without fill; the
-stage takes 135 to 190 s.
+as 669,608 instances, 212,244 of them arrays: 1,311,500 shapes on the base
+and 1,311,550 on the B stepping. The filled GDS of the base is 240.4 MB
+against 201.8 MB without fill; the stage takes 110 to 135 s on 8 processes.
 
 Density by layer, from the stage's own report (``fill/density.rpt``: own
 metal is the drawing layer, the SRAMs' shapes included; windows of 800 um
 placed as the kit's density deck places them, every 400 um from the lower
 left and a last row and column on the die's top and right edges). The base
-and the B stepping (ECO round 3) agree to 0.01 point on every layer:
+and the B stepping (ECO round 3) agree to 0.01 point on every layer
+(working build of commit 78e50eb):
 
 .. list-table::
    :header-rows: 1
@@ -528,21 +533,21 @@ and the B stepping (ECO round 3) agree to 0.01 point on every layer:
      - 35 to 60%, 25 to 75%
    * - Metal2
      - 15.12%
-     - 21.62%
-     - 36.74%
-     - 28.53% (1600, 800)
+     - 21.59%
+     - 36.72% (B: 36.71%)
+     - 28.51% (1600, 800)
      - 35 to 60%, 25 to 75%
    * - Metal3
      - 20.59%
-     - 16.42%
-     - 37.01% (B: 37.02%)
-     - 27.75% (1600, 800)
+     - 16.39% (B: 16.40%)
+     - 36.99%
+     - 27.72% (1600, 800)
      - 35 to 60%, 25 to 75%
    * - Metal4
      - 17.34%
-     - 23.95%
-     - 41.29%
-     - 29.86% (1600, 800)
+     - 23.94%
+     - 41.28%
+     - 29.85% (1600, 800)
      - 35 to 60%, 25 to 75%
    * - Metal5
      - 16.71%
@@ -573,8 +578,10 @@ Judged on a copy first
 
 Before the stage went into the flow, a copy of the base filled by the
 script as first written, before its TopMetal2 channels were added in commit
-a0de387 (TopMetal2 fill 53.72% of the die; every other layer's shapes the
-same as above), was checked by sign-off's drc with the density rules
+a0de387 and before the spacing faults below were mended (TopMetal2 fill
+53.72% of the die; every other layer's shapes those of the first fill, 1,044
+more than now on Metal2 to Metal5), was checked by sign-off's drc with the
+density rules
 (``make fill-drc FILL_GDS_DIR=build/fillcheck/own``, ``signoff/frer_fill.toml``)
 and by sign-off's lvs alone (``--only lvs`` with the same configuration):
 
@@ -588,6 +595,41 @@ and by sign-off's lvs alone (``--only lvs`` with the same configuration):
 
 Release 1.1's runs of the same checks without fill took 1670 s (drc, in a
 whole release run) and are not broken down further in its record.
+
+The kit's extra rules on the first fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drc-full`` (the kit's whole deck with its extra rules, and the
+density rules, on the base's filled GDS; working build of commit a0de387,
+from 13:08) found what the main deck does not check: filler closer than
+0.42 um to other filler. Its extra-rule part ``extra5`` wrote 581 markers,
+M2Fil.b 255, M3Fil.b 241, M4Fil.b 60 and M5Fil.b 25; the other finished
+parts (front, back, wells, density and extra1 to extra4) wrote none, and
+the run was stopped after 74 minutes, before ``extra0`` had finished, to run
+again on the mended fill. At the markers, shapes that two iterations or two
+passes of the fill had placed with different pattern origins stood 0.21 to
+0.41 um apart (for example a 1 x 2 um shape 0.21 um from another of the same
+size at (1837.5, 1459) um, and a 1 x 3 um shape 0.28 by 0.30 um from a 1 x 1
+um shape's corner at (1737.3, 1141) um): ``fill_region_multi`` keeps less
+than the margin it is given between shapes of different origins. Doubling
+the margin removed the faults on two test tiles but also 10 to 14% of their
+fill, which would have taken Metal2 under 35%. The fill now checks each
+tile's filler against the filler spacing (KLayout's space check, Euclidean)
+after the passes, drops every shape that takes part in a fault, and checks
+again; a tile whose shapes touch stops the stage. That drops 1,044 shapes
+on the base (Metal2 464, Metal3 424, Metal4 114, Metal5 42, none on Metal1,
+TopMetal1 or TopMetal2) and moves the densities by at most 0.03 point (the
+table above is after it).
+
+``make drc-full`` on the mended fill of the base (working build of commit
+78e50eb, from 14:22) did not reach a verdict: the kernel stopped its
+sign-off process for memory at about 14:47, with a record run, a CI run on
+another checkout and timing runs beside it (``Error 137``). Its parts that
+had finished by then wrote no marker: density, extra1, extra2 and extra5,
+which holds M2Fil.b to M5Fil.b (its report lists those rules with no item;
+it finished at 15:08, after the sign-off process was gone). The front, back,
+wells, extra0, extra3 and extra4 parts did not finish. The run of the kit's
+extra rules on both filled GDS is still to be made.
 
 Timing with the fill
 ~~~~~~~~~~~~~~~~~~~~
@@ -603,8 +645,8 @@ not parse. Its failing cases (``make fill-timing-check-negative``): the base
 with its fill timed at the B stepping's 6.154 ns must fail, and a summary cut
 short must fail as unreadable.
 
-The fill raises the wire capacitance of the slow extraction by 11.75% (base:
-1966.592 to 2197.650 pF; 136,899 of 145,928 nets change), seven times the
+The fill raises the wire capacitance of the slow extraction by 11.74% (base:
+1966.592 to 2197.471 pF; 136,880 of 145,928 nets change), seven times the
 kit's metal fill (+1.64%). The largest rise on one net is +142.9 fF
 (+55.5%, ``scan_out_buffered_15``); the clock nets ``clknet_2_1__f_clk``
 and ``clknet_3_1__f_clk`` rise by 30 to 34%.
@@ -639,18 +681,22 @@ to net, so that uniform figure does not predict it, and only the timing with
 the fill drawn is taken as the result. Release 1.1's B stepping missed by 0.063 ns, so ECO round 3
 (``ECO_FILL_3`` in the Makefile) repairs round 2 on the extraction of round
 2's fill copy at both corners (``ECO_SLOW_SPEF`` and ``ECO_FAST_SPEF`` of
-``flow/eco.tcl``). It started at -0.062 ns and resized 18 cells (16 up, 2
+``flow/eco.tcl``). It started at -0.062 ns and resized 16 cells (15 up, 1
 down), which its repair counted at +0.050 ns with the round's 0.05 ns margin;
 42 nets were routed again. Round 3 was then streamed, filled again and
 timed with its own new fill: +0.050 ns, as the repair had counted, so no
-fourth round was needed. The three rounds change 114 of 144,967 instances
-(0.079%; ``make eco-count``). Figures from ``make fill-timing-check`` and
-``make eco`` in the working build of commit a0de387.
+fourth round was needed. The three rounds change 112 of 144,967 instances
+(0.077%; ``make eco-count``). Figures from ``make fill-timing-check`` and
+``make eco`` in the working build of commit 78e50eb; the row of round 2 with
+its fill is from a copy filled before the spacing faults were mended (round
+3's own timer read -0.062 ns on the mended fill). A first round 3, on the
+fill before the spacing faults were mended (commit a0de387), had resized 18
+cells and also gave +0.050 ns with its fill; it was replaced.
 
 The margin left beyond the fill, by ``scripts/fill_sensitivity.py`` on each
 level's fill copy (``--build build/frer/fill_timing``, slow corner, setup;
 every wire capacitance of the copy's extraction, the fill's share included,
-scaled by one factor; working build of commit a0de387):
+scaled by one factor; working build of commit 78e50eb):
 
 .. list-table::
    :header-rows: 1

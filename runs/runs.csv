@@ -47,7 +47,7 @@ layout-11,final,6.4,0.127,0.000,0.127,none (14 gcells),0,2856292,both placer rep
 layout-11,final,6.154,-0.119,-0.507,0.127,none,0,,same layout; 8 ends short at slow
 eco-r11b-1,ECO round 1,6.154,0.050,0.000,0.127,none,0,,from layout-11: 22 cells resized
 eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built; record runs pass slack power electrical placement size exceptions routing clocks
-fill-12-base,final with own fill,6.4,0.052,0.000,0.122,none,0,2856292,layout-11 (release 1.1's base) with the block's own metal fill drawn as grounded metal: wire capacitance +11.75% at slow; make fill-timing-check at commit a0de387
-fill-12-r2,ECO round 2 with own fill,6.154,-0.063,-0.120,0.122,none,0,,eco-r11b-2 (release 1.1's B stepping) with its own metal fill as grounded metal; 4 ends short at slow
-eco-r12-3,ECO round 3,6.154,0.086,0.000,0.127,none,0,,from eco-r11b-2 on its fill extraction at both corners: 18 cells resized (114 in all, 0.079%); the B stepping of release 1.2 as built at a0de387
+fill-12-base,final with own fill,6.4,0.052,0.000,0.122,none,0,2856292,layout-11 (release 1.1's base) with the block's own metal fill drawn as grounded metal: wire capacitance +11.74% at slow; make fill-timing-check at commit 78e50eb
+fill-12-r2,ECO round 2 with own fill,6.154,-0.063,-0.120,0.122,none,0,,eco-r11b-2 (release 1.1's B stepping) with its own first fill (before its spacing faults were mended) as grounded metal; 4 ends short at slow
+eco-r12-3,ECO round 3,6.154,0.086,0.000,0.127,none,0,,from eco-r11b-2 on its fill extraction at both corners: 16 cells resized (112 in all, 0.077%); the B stepping of release 1.2 as built at 78e50eb
 fill-12-r3,ECO round 3 with own fill,6.154,0.050,0.000,0.122,none,0,,eco-r12-3 filled again and timed with its own fill as grounded metal; margin beyond the fill +2.43% (base +1.97%)

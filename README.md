@@ -21,9 +21,9 @@ timing with that fill counted; they are not signed off by a release run yet
 ![B stepping layout](runs/layout.png)
 
 The B stepping's layout as built for release 1.2 in the working build at
-commit a0de387: 2979 x 2128 um of core, lanes in the west, the four bank
+commit 78e50eb: 2979 x 2128 um of core, lanes in the west, the four bank
 columns on the north and south edges, the 250 um keep-out in the middle band,
-the sequence generator's macro in the north-west corner. The 114 cells that
+the sequence generator's macro in the north-west corner. The 112 cells that
 the three ECO rounds resized are marked with 40 um squares. The picture is
 made from the DEF by `make picture-eco` and scaled to 800 pixels, so it shows
 no fill; the base alone is in `runs/layout_base.png`.
@@ -32,7 +32,7 @@ no fill; the base alone is in `runs/layout_base.png`.
 
 60 x 40 um of the base's Metal3 (blue) and the block's own Metal3 fill
 (orange) over logic at (1200, 600) um, from the filled GDS of the working
-build at commit a0de387, by `make fill-picture`: shapes 1 to 5 um long along
+build at commit 78e50eb, by `make fill-picture`: shapes 1 to 5 um long along
 the layer's direction, fitted into the gaps that keep 0.42 um from the wires.
 
 ## Targets and results
@@ -43,8 +43,8 @@ Release 1.2 keeps release 1.1's base (the same DEF), delivers both
 steppings with the block's own metal fill (`scripts/metal_fill.py`, a stage
 after each level's GDS), and adds a third ECO round that closes the B
 stepping's setup with its fill counted. The figures below are from the
-working build at commit a0de387 (fill, ECO round 3, timing with the fill)
-and from sign-off's record runs of the B stepping at commit 5949476 (`--only
+working build at commit 78e50eb (fill, ECO round 3, timing with the fill)
+and from sign-off's record runs of the B stepping there (`--only
 slack,placement,size,exceptions,power,electrical --record`, then `--only
 routing,clocks --record`); the base's recorded figures are release 1.1's,
 since its DEF is the same. No whole sign-off run has read the filled GDS of
@@ -53,17 +53,18 @@ either level yet: that is the release run (see Status).
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | not yet | not yet | |
-| Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.74, 37.01, 41.29, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the base gave the same |
-| Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.53, 27.75, 29.86, 33.31% | the same | fill stage's report |
+| Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.72, 36.99, 41.28, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the first fill gave its figures to 0.01 point |
+| Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.51, 27.72, 29.85, 33.31% | the same | fill stage's report |
 | Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
-| Density rules and main DRC deck with the fill | no marker | PASS on a copy of the base filled without the TopMetal2 channels (1900 s, 8.3 GB); lvs on it PASS (1533 s, 6.8 GB) | not run | `make fill-drc`, `runs/fill.rst` |
+| Density rules and main DRC deck with the fill | no marker | PASS on a copy of the base's first fill, without the TopMetal2 channels (1900 s, 8.3 GB); lvs on it PASS (1533 s, 6.8 GB) | not run | `make fill-drc`, `runs/fill.rst` |
+| The kit's extra rules with the fill (Fil.a1, .b, .d) | no marker | the first fill: 581 markers of M2Fil.b to M5Fil.b (filler 0.21 to 0.41 um apart), mended by dropping 1,044 shapes; the mended fill: the run was stopped by the kernel for memory beside other runs, after its part with the filler spacing rules (extra5) had finished without a marker; not run to its end | not run | `make drc-full`, `runs/fill.rst` |
 | Setup at slow, own fill as grounded metal | slack >= 0 | +0.052 ns (no fill: +0.127) | +0.050 ns (no fill: +0.086) | `make fill-timing-check` |
 | Hold at fast, own fill as grounded metal | slack >= 0 | +0.122 ns (no fill: +0.127) | +0.122 ns (no fill: +0.127) | `make fill-timing-check` |
 | Margin beyond the fill | none | +1.97% of wire capacitance | +2.43% | `scripts/fill_sensitivity.py` on the fill copies |
 | Power, workload, typical | at most 165.7 and 172.3 mW | 160.30 mW (release 1.1's record); 162.66 mW with the fill as grounded metal, a figure only | 166.69 mW; 169.14 mW with the fill as grounded metal, a figure only | sign-off power; `--only power` on the fill copies |
 | Setup / hold at sign-off, no fill | slack >= 0 | +0.127 / +0.127 ns | +0.086 / +0.127 ns | sign-off slack, record runs |
-| Electrical, routing, clocks | clean | clean (release 1.1's runs) | clean; 11.087 m of wire; cell area 2,856,570 um2 | sign-off electrical, routing, clocks, placement, record runs |
-| Instances changed by the ECO | <= 3% of the base's | | 114 of 144,967 (0.079%) in three rounds | `make eco-count`, `runs/eco.rst` |
+| Electrical, routing, clocks | clean | clean (release 1.1's runs) | clean; 11.087 m of wire; cell area 2,856,580 um2 | sign-off electrical, routing, clocks, placement, record runs |
+| Instances changed by the ECO | <= 3% of the base's | | 112 of 144,967 (0.077%) in three rounds | `make eco-count`, `runs/eco.rst` |
 
 ### Release 1.1, the release that stands
 
@@ -162,14 +163,14 @@ Release 1.2 against release 1.1:
   keep-out on Metal1 to Metal5, over the SRAMs on Metal1 to Metal4 or in the
   channels of the chip's TopMetal2 supply straps; the kit's no-fill marker
   over what the block fills. Metal1 to Metal5 reach 36.7 to 48.2% of the die
-  (at least 27.75% in every 800 um window), where the kit's fill had left
+  (at least 27.72% in every 800 um window), where the kit's fill had left
   19.5 to 31.3%.
 * Sign-off reads the filled GDS of both levels with the density rules
   (`[decks] density = true`), and so does `make drc-full`.
 * Each level is timed with its own fill drawn as grounded metal (`make
   fill-timing-check`, in `make signoff` and CI, with its failing cases).
 * ECO round 3 repairs the B stepping on round 2's extraction with its fill
-  (18 cells resized): setup with the fill from -0.063 to +0.050 ns.
+  (16 cells resized): setup with the fill from -0.063 to +0.050 ns.
 * The integration notes say what the chip keeps over the filled block
   (`doc/integration.rst`, section "Antennas and fill").
 
