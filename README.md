@@ -263,7 +263,11 @@ fill of both levels with their timing with that fill and its failing cases
 passed in 3221 s (54 minutes); a run of `.ci/run` on a clean checkout of
 commit 6b1082c on the same machine passed all twelve in 40 minutes. The
 fill step and ECO round 3 add the fill, its extraction and its timing of
-three layouts; `.ci/run` has not been timed with them yet.
+three layouts. A run of `.ci/run` on a clean checkout of commit e187c71
+(before the fill's spacing faults were mended), beside other large runs,
+passed 12 of the 13 steps in 1 h 23 min; the kernel stopped the sign-off
+process of the ECO level's equivalence step for memory, and that step,
+run again alone in the same checkout, passed (equiv, rtl and frozen).
 
 `make signoff` rebuilds both databases from committed files, fills both
 (`make fill`) and times each with its fill drawn as grounded metal (`make
