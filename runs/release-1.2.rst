@@ -1,0 +1,129 @@
+Release 1.2
+===========
+
+Release 1.2 is to be commit 07942f8. It keeps release 1.1's base (the same DEF,
+sha256 ``7f0631c2...``), delivers both steppings with the block's own metal
+fill (``scripts/metal_fill.py``, ``runs/fill.rst``), and makes the B
+stepping by three ECO rounds on the base, the third of which repairs setup
+with round 2's fill counted (``runs/eco.rst``). Its figures were recorded
+first in the working build at commit 78e50eb: the fill stage's density
+reports, ``make fill-timing-check``, ``make eco`` and record runs of the B
+stepping (``--only slack,placement,size,exceptions,power,electrical
+--record``, then ``--only routing,clocks --record``). The base was not
+recorded again: its DEF is release 1.1's, and the release run's ``record``
+check compares its figures with release 1.1's record. From 78e50eb to
+07942f8 only records, pictures and the README changed.
+
+Clean checkout
+--------------
+
+A fresh clone of commit 07942f8, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--release`` once, from 15:16 (``/usr/bin/time``: 2 h
+13 min 32 s, exit 2, at most 25.2 GB in one process):
+
+1. The rebuild of both databases (``make gds check slack``), then the ECO
+   rounds beside the fill stages of both levels (``make -j2 eco
+   fill-timing-check``), done by 15:56. The DEFs of the base and of round 3
+   are the same files as the working build's (equal sha256 sums,
+   ``7f0631c2...`` and ``0e02fb51...``), and so are both fill stages'
+   density reports; the fill drew 1,311,500 shapes on the base and
+   1,311,550 on round 3. ``physical frozen: PASS``, ``eco count: PASS, 112
+   of 144967 base instances changed in 3 rounds (0.077 %, limit 3.0 %)``.
+   The timing with the fill::
+
+       fill_slack: A stepping, base, 6.400 ns, setup at slow with its fill: WNS +0.052 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: A stepping, base, 6.400 ns, hold at fast with its fill: WNS +0.122 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: B stepping, eco/round3, 6.154 ns, setup at slow with its fill: WNS +0.050 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: B stepping, eco/round3, 6.154 ns, hold at fast with its fill: WNS +0.122 ns, TNS 0.000 ns, 0 ends failing, pass
+
+2. Side by side (``-j3``): the stricter antenna check of both GDS without
+   fill (``antenna_strict: PASS`` on both, 2528 s for the base and 2414 s
+   for the B stepping; the fill is floating and joins no gate), and the
+   views and the project's checks, ``clock_groups: all checks passed``
+   (macro lead 0.955 ns at slow) among them.
+3. The two release runs, one after the other, each reading its level's
+   filled GDS with the density rules::
+
+       SIGNOFF PASS frer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   The ECO level's run did not end: at 17:29 the kernel stopped its
+   sign-off process for memory (``Out of memory: Killed process ...
+   (python3) ... anon-rss:22758852kB``; ``make[1]: *** [Makefile:340:
+   signoff-runs] Killed``), with nothing else of the project running on the
+   machine. Its checks up to then had passed (lock, design, size, structure,
+   placement, bench, antenna, grid, crossings, equiv, coverage, macros,
+   parasitics, electrical, corners, slack, gatesim, mutants, power, frozen,
+   exceptions, constrained, clocks, sdc, rtl); drc, lvs, ir, routing, goals
+   and record had not reported. Release 1.1's whole runs reached about 40
+   GB; the filled GDS adds the density rules to drc and 1.3 million shapes
+   to drc and lvs, and the ECO level's run, which also holds the frozen
+   check, no longer fits in the machine's 48 GB with them.
+
+   At the base, the lock compared (3 of 3 items), ``record`` compared 18 of
+   18 figures with ``runs/signoff.csv`` and ``goals`` passed (3 of 3). Its
+   drc took 2237 s (main deck and density rules, no marker in front, back,
+   wells or density) and its lvs 1847 s (11 of 11 items), against 1670 s for
+   the drc of release 1.1's base run without fill. The kit's
+   extra rules are left out of a release run by sign-off above 10,000
+   cells; they are still to be run on both filled GDS (``make drc-full``,
+   ``make drc-full-eco``; ``runs/fill.rst``).
+
+The density table of the base's release run (the kit's density deck):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Rule (global)
+   * - Activ
+     - 35.44%
+     - 35 to 55%
+   * - GatPoly
+     - 21.49%
+     - at least 15%
+   * - Metal1
+     - 45.92%
+     - 35 to 60%
+   * - Metal2
+     - 36.72%
+     - 35 to 60%
+   * - Metal3
+     - 36.99%
+     - 35 to 60%
+   * - Metal4
+     - 41.28%
+     - 35 to 60%
+   * - Metal5
+     - 48.24%
+     - 35 to 60%
+   * - TopMetal1
+     - 49.82%
+     - 25 to 70%
+   * - TopMetal2
+     - 34.11%
+     - 25 to 70%
+
+No 800 um window failed on any layer (no marker in ``density.lyrdb``).
+
+The ECO level's release run again
+---------------------------------
+
+The ECO level's release run was started again alone in the same checkout
+(``signoff run signoff/frer_eco.toml --out build/signoff/full_eco
+--release``, from 17:51), after a 16 GB swap file was added to the machine
+so that a peak beyond its 48 GB pages out instead of stopping the run. Its
+result is below when it ended; the swap file is the machine's, not the
+project's.
+
+ECO_RERUN
+
+Figures
+-------
+
+From the base's release run of the clean checkout, against what the README
+gave before it: power 160.3 mW (160.30), setup slack at slow +0.12748 ns
+(+0.127), hold slack at fast +0.12723 ns (+0.127), cell area 2.8563e+06
+um2, wire length 1.1087e+07 um, throughput 3966 updates per kcycle (random
+3883) and latency 7 cycles, as the README gave; ``record`` compared all 18
+figures within its bar.

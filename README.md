@@ -52,7 +52,7 @@ either level yet: that is the release run (see Status).
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | not yet | not yet | |
+| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | SIGNOFF PASS, 30 passed (drc with the density rules 2237 s, lvs 1847 s) | not reached: the run was stopped by the kernel for memory before drc, lvs, ir and routing reported; every check before passed | `make signoff SIGNOFF_ARGS=--release`, clean checkout of 07942f8, `runs/release-1.2.rst` |
 | Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.72, 36.99, 41.28, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the first fill gave its figures to 0.01 point |
 | Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.51, 27.72, 29.85, 33.31% | the same | fill stage's report |
 | Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
@@ -149,11 +149,15 @@ The integration notes (`doc/integration.rst`) give release 1.1's figures.
 
 Release 1.2 is built but not released: this commit's layouts carry the
 block's own metal fill and ECO round 3, and their timing with the fill is
-closed (`runs/fill.rst`, `runs/eco.rst`). What it still needs is the release
-itself: `make signoff SIGNOFF_ARGS=--release` from a clean checkout, whose
-whole sign-off runs read the filled GDS of both levels with the density
-rules, and `make drc-full` and `make drc-full-eco` (the kit's extra rules,
-which hold the filler rules Fil.a1, .b and .d) on both filled GDS.
+closed (`runs/fill.rst`, `runs/eco.rst`). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 07942f8 rebuilt both
+layouts unchanged and gave SIGNOFF PASS for the base on its filled GDS with
+the density rules, but the kernel stopped the ECO level's release run for
+memory (its sign-off process at 22.8 GB) before its drc, lvs, ir and
+routing reported (`runs/release-1.2.rst`). Still needed: a release run of
+the ECO level that ends, and `make drc-full` and `make drc-full-eco` (the
+kit's extra rules, which hold the filler rules Fil.a1, .b and .d) on both
+filled GDS.
 
 Release 1.2 against release 1.1:
 
@@ -223,10 +227,12 @@ Open:
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
-* Release 1.2 is not released: no whole sign-off run has read the filled
-  GDS yet, nor have the kit's extra rules (see Status). Sign-off's drc with
-  the density rules and its lvs passed on a filled copy of the base only
-  (`runs/fill.rst`).
+* Release 1.2 is not released (see Status): the ECO level's release run on
+  its filled GDS was stopped by the kernel for memory; the kit's extra rules
+  have not run to their end on either filled GDS (on the first fill they
+  found 581 filler spacing faults, since mended; on the mended fill their
+  filler spacing part finished without a marker before the run was stopped
+  for memory; `runs/fill.rst`).
 * Metal density of releases 1.0.1 and 1.1: their layouts, filled by the
   kit's metal fill, fail sign-off's density rules on Metal1 to Metal5
   (`runs/fill.rst`); release 1.2's own fill is what mends it.
