@@ -116,7 +116,7 @@ so that a peak beyond its 48 GB pages out instead of stopping the run. Its
 result is below when it ended; the swap file is the machine's, not the
 project's.
 
-ECO_RERUN
+At the time of this record the run had not ended.
 
 Figures
 -------
