@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is to be commit 07942f8. It keeps release 1.1's base (the same DEF,
+Release 1.2 is commit 07942f8. It keeps release 1.1's base (the same DEF,
 sha256 ``7f0631c2...``), delivers both steppings with the block's own metal
 fill (``scripts/metal_fill.py``, ``runs/fill.rst``), and makes the B
 stepping by three ECO rounds on the base, the third of which repairs setup
@@ -113,10 +113,30 @@ The ECO level's release run was started again alone in the same checkout
 (``signoff run signoff/frer_eco.toml --out build/signoff/full_eco
 --release``, from 17:51), after a 16 GB swap file was added to the machine
 so that a peak beyond its 48 GB pages out instead of stopping the run. Its
-result is below when it ended; the swap file is the machine's, not the
-project's.
+result is below; the swap file is the machine's, not the project's, and
+was not there for any earlier run.
 
-At the time of this record the run had not ended.
+::
+
+    SIGNOFF PASS frer_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 34 min 4 s (at most 26.2 GB in one process; about 2 GB of swap was
+seen in use near its end). The lock compared (2 of 2 items), the ``frozen``
+check against the base passed (6 of 6 items), ``goals`` passed (4 of 4, the
+ECO count among them) and ``record`` compared 18 of 18 figures with
+``runs/signoff.csv``. Its drc took 1995 s (main deck and density rules, no
+marker in front, back, wells or density) and its lvs 1715 s (11 of 11
+items). The density deck gave Activ 35.44%, GatPoly 21.50%, Metal1 45.92%,
+Metal2 36.71%, Metal3 36.99%, Metal4 41.28%, Metal5 48.24%, TopMetal1
+49.82% and TopMetal2 34.11%. Figures: power 166.69 mW, setup slack at slow
++0.086113 ns, hold slack at fast +0.12723 ns, cell area 2.8566e+06 um2,
+wire length 1.1087e+07 um, 3966 updates per kcycle (random 3883), latency
+7 cycles, the record runs' figures.
+
+So both levels of commit 07942f8 gave SIGNOFF PASS with ``--release`` on
+their filled GDS with the density rules: the base within ``make signoff``,
+the ECO level in a run of its own after ``make signoff``'s own ECO run was
+stopped for memory. ``make signoff`` itself did not end with exit 0.
 
 Figures
 -------

@@ -52,7 +52,7 @@ either level yet: that is the release run (see Status).
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | SIGNOFF PASS, 30 passed (drc with the density rules 2237 s, lvs 1847 s) | not reached: the run was stopped by the kernel for memory before drc, lvs, ir and routing reported; every check before passed | `make signoff SIGNOFF_ARGS=--release`, clean checkout of 07942f8, `runs/release-1.2.rst` |
+| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | SIGNOFF PASS, 30 passed (drc with the density rules 2237 s, lvs 1847 s) | SIGNOFF PASS, 31 passed (drc with the density rules 1995 s, lvs 1715 s), in a run of its own: `make signoff`'s run was stopped by the kernel for memory | `make signoff SIGNOFF_ARGS=--release`, clean checkout of 07942f8, `runs/release-1.2.rst` |
 | Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.72, 36.99, 41.28, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the first fill gave its figures to 0.01 point |
 | Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.51, 27.72, 29.85, 33.31% | the same | fill stage's report |
 | Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
@@ -154,10 +154,14 @@ SIGNOFF_ARGS=--release` from a clean checkout of commit 07942f8 rebuilt both
 layouts unchanged and gave SIGNOFF PASS for the base on its filled GDS with
 the density rules, but the kernel stopped the ECO level's release run for
 memory (its sign-off process at 22.8 GB) before its drc, lvs, ir and
-routing reported (`runs/release-1.2.rst`). Still needed: a release run of
-the ECO level that ends, and `make drc-full` and `make drc-full-eco` (the
-kit's extra rules, which hold the filler rules Fil.a1, .b and .d) on both
-filled GDS.
+routing reported. Run again alone in the same checkout, with a 16 GB swap
+file added to the machine, the ECO level's release run gave SIGNOFF PASS
+(31 passed; `runs/release-1.2.rst`). So both levels of commit 07942f8 pass
+sign-off's release run on their filled GDS, but `make signoff` itself did
+not end in one piece on this machine, and `make drc-full` and `make
+drc-full-eco` (the kit's extra rules, which hold the filler rules Fil.a1, .b
+and .d) have not run to their end on the filled GDS. Release 1.1 stays the
+release that stands until those are done.
 
 Release 1.2 against release 1.1:
 
@@ -227,8 +231,9 @@ Open:
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
-* Release 1.2 is not released (see Status): the ECO level's release run on
-  its filled GDS was stopped by the kernel for memory; the kit's extra rules
+* Release 1.2 is not released (see Status): `make signoff` ran out of the
+  machine's 48 GB in the ECO level's release run, which passed only when run
+  alone with swap added; the kit's extra rules
   have not run to their end on either filled GDS (on the first fill they
   found 581 filler spacing faults, since mended; on the mended fill their
   filler spacing part finished without a marker before the run was stopped
