@@ -47,8 +47,8 @@ working build at commit 78e50eb (fill, ECO round 3, timing with the fill)
 and from sign-off's record runs of the B stepping there (`--only
 slack,placement,size,exceptions,power,electrical --record`, then `--only
 routing,clocks --record`); the base's recorded figures are release 1.1's,
-since its DEF is the same. No whole sign-off run has read the filled GDS of
-either level yet: that is the release run (see Status).
+since its DEF is the same. The sign-off verdicts are the release runs of a
+clean checkout of commit 07942f8 on the filled GDS (see Status).
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
 |---|---|---|---|---|
