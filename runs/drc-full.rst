@@ -11,7 +11,7 @@ levels' common part and does not set them false, with ``patience = 4``:
 ::
 
     make drc-full       # signoff run signoff/frer_decks.toml --only drc -D stage=final
-    make drc-full-eco   # the same with -D stage=eco/round2
+    make drc-full-eco   # the same with -D stage=eco/round$(ECO_LAST), round 3 since release 1.2
 
 Each target reads the level's DEF and GDS as they stand (it starts no flow
 stage) and writes GNU time's figures beside the run's folder
@@ -257,3 +257,107 @@ of the B stepping's filled copy (``runs/fill.rst``) beside its last 8.
    * - wells
      - 8
      - 2,640
+
+Release 1.2, both steppings with the block's own fill
+-----------------------------------------------------
+
+From release 1.2 both targets read each level's filled GDS, the GDS that
+the level delivers (``build/frer/final/fill/frer.gds`` and
+``build/frer/eco/round3/fill/frer.gds``, written by the fill stage,
+``runs/fill.rst``), and ``signoff/frer_decks.toml`` sets ``[decks] density =
+true``, so the kit's density rules (global and 800 um windows, M1Fil.h to
+M5Fil.h and .k among them) run with the main and extra rules. The filler
+rules of the metals are in the parts ``back`` (Fil.a2, .c; TopMetal .a1)
+and ``extra5`` (Fil.a1, .b, .d; TopMetal .a, .b, .d), those of Activ and
+GatPoly in ``front`` and ``extra0``.
+
+Both runs were started side by side in the working build of commit d44c26d
+at 19:40 and 19:41 (``make drc-full``, ``make drc-full-eco``, ECO_LAST = 3).
+The base's DEF is release 1.1's (sha256 ``7f0631c2...``), round 3's DEF is
+``0e02fb51...``, the same files as the clean checkout of 07942f8 built
+(``runs/release-1.2.rst``); the filled GDS files (``7c4fcb45...`` and
+``eb64a870...``, as sign-off's reports name them) differ from that
+checkout's only in the date fields of the library's and structures' header
+records (compared record by record with a short script that is not part of
+the project; the base's GDS of this build and of that checkout then give
+the same sha256).
+
+::
+
+    make drc-full       (base, final)
+    PASS  drc          3 of 3 items passed, 5052 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules, density; markers in .../drc_full/drc
+
+    make drc-full-eco   (B stepping, eco/round3)
+    PASS  drc          3 of 3 items passed, 5058 s
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 862 KLayout rules, density; markers in .../drc_full_eco/drc
+
+None of the ten report databases of either run (``front``, ``back``,
+``wells``, ``density``, ``extra0`` to ``extra5``) holds an item (``grep -c
+"<item>"`` gives 0 on each). Unlike the runs above, these carry no note
+that density was not checked. The density deck's log gives, on both
+levels, Activ 35.44%, GatPoly 21.49% (B 21.50%), Metal1 45.92%, Metal2
+36.72% (B 36.71%), Metal3 36.99%, Metal4 41.28%, Metal5 48.24%, TopMetal1
+49.82% and TopMetal2 34.11%, each within its rule.
+
+Wall time 1 h 24 min 30 s (base) and 1 h 24 min 36 s (B stepping); the
+largest process 8.9 and 9.5 GB (GNU time, ``build/signoff/drc_full.time``
+and ``drc_full_eco.time``). The two runs side by side took the machine to
+48.3 GB in use and 7.3 GB of swap (``free``, read every 30 s by a logger
+outside the project), during the first half hour, while each ran four
+parts at once; a 16 GB swap file had been added to the machine for the
+release runs (``runs/release-1.2.rst``). Release 1.0's attempt to run both
+levels side by side, without swap, had stopped one of them. The
+clean checkout's ``make signoff`` (from 20:32) ran its rebuild, its ECO
+rounds, its fill stages and the first three minutes of its antenna checks
+beside the last half hour of both, and was held before its sign-off runs
+until both had ended (``runs/release-1.2.rst``).
+
+Minutes of each part (from its command file to the end of its log) and its
+peak memory (KLayout's log), base and B stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - Peak memory (MB), base / B
+   * - extra0
+     - 78 / 78
+     - 7,647 / 7,647
+   * - extra1
+     - 10 / 10
+     - 1,942 / 1,942
+   * - extra2
+     - 24 / 24
+     - 2,816 / 2,724
+   * - extra3
+     - 24 / 24
+     - 3,578 / 3,577
+   * - extra4
+     - 34 / 34
+     - 4,844 / 4,323
+   * - extra5
+     - 15 / 15
+     - 5,240 / 5,240
+   * - front
+     - 10 / 10
+     - 5,942 / 5,942
+   * - back
+     - 12 / 12
+     - 4,670 / 4,669
+   * - wells
+     - 6 / 6
+     - 2,652 / 2,666
+   * - density
+     - 17 / 17
+     - 1,798 / 1,876
+
+So the kit's whole deck, its filler rules and the density rules pass on
+both steppings' filled GDS: the target of no marker with the extra rules
+is met at both levels.

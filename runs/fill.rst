@@ -628,8 +628,15 @@ another checkout and timing runs beside it (``Error 137``). Its parts that
 had finished by then wrote no marker: density, extra1, extra2 and extra5,
 which holds M2Fil.b to M5Fil.b (its report lists those rules with no item;
 it finished at 15:08, after the sign-off process was gone). The front, back,
-wells, extra0, extra3 and extra4 parts did not finish. The run of the kit's
-extra rules on both filled GDS is still to be made.
+wells, extra0, extra3 and extra4 parts did not finish.
+
+``make drc-full`` and ``make drc-full-eco`` then ran to their end on both
+levels' mended fill (working build of commit d44c26d, side by side from
+19:40, 1 h 24 min each): PASS, 862 rules and the density rules, no item in
+any of the ten report databases of either level, the filler rules of
+``back``, ``extra5``, ``front`` and ``extra0`` and the window rules M1Fil.h
+to M5Fil.h and .k among them (``runs/drc-full.rst``, section "Release 1.2,
+both steppings with the block's own fill").
 
 Timing with the fill
 ~~~~~~~~~~~~~~~~~~~~

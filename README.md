@@ -57,7 +57,7 @@ clean checkout of commit 07942f8 on the filled GDS (see Status).
 | Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.51, 27.72, 29.85, 33.31% | the same | fill stage's report |
 | Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
 | Density rules and main DRC deck with the fill | no marker | PASS on a copy of the base's first fill, without the TopMetal2 channels (1900 s, 8.3 GB); lvs on it PASS (1533 s, 6.8 GB) | not run | `make fill-drc`, `runs/fill.rst` |
-| The kit's extra rules with the fill (Fil.a1, .b, .d) | no marker | the first fill: 581 markers of M2Fil.b to M5Fil.b (filler 0.21 to 0.41 um apart), mended by dropping 1,044 shapes; the mended fill: the run was stopped by the kernel for memory beside other runs, after its part with the filler spacing rules (extra5) had finished without a marker; not run to its end | not run | `make drc-full`, `runs/fill.rst` |
+| The kit's extra rules with the fill (Fil.a1, .b, .d), with the density rules | no marker | PASS, no marker in any part (862 rules and density, 5052 s, 1 h 24 min); the first fill had 581 markers of M2Fil.b to M5Fil.b (filler 0.21 to 0.41 um apart), mended by dropping 1,044 shapes | PASS, no marker in any part (5058 s, 1 h 24 min) | `make drc-full`, `make drc-full-eco`, working build of d44c26d; `runs/drc-full.rst`, `runs/fill.rst` |
 | Setup at slow, own fill as grounded metal | slack >= 0 | +0.052 ns (no fill: +0.127) | +0.050 ns (no fill: +0.086) | `make fill-timing-check` |
 | Hold at fast, own fill as grounded metal | slack >= 0 | +0.122 ns (no fill: +0.127) | +0.122 ns (no fill: +0.127) | `make fill-timing-check` |
 | Margin beyond the fill | none | +1.97% of wire capacitance | +2.43% | `scripts/fill_sensitivity.py` on the fill copies |
@@ -157,11 +157,11 @@ memory (its sign-off process at 22.8 GB) before its drc, lvs, ir and
 routing reported. Run again alone in the same checkout, with a 16 GB swap
 file added to the machine, the ECO level's release run gave SIGNOFF PASS
 (31 passed; `runs/release-1.2.rst`). So both levels of commit 07942f8 pass
-sign-off's release run on their filled GDS, but `make signoff` itself did
-not end in one piece on this machine, and `make drc-full` and `make
+sign-off's release run on their filled GDS, and `make drc-full` and `make
 drc-full-eco` (the kit's extra rules, which hold the filler rules Fil.a1, .b
-and .d) have not run to their end on the filled GDS. Release 1.1 stays the
-release that stands until those are done.
+and .d, with the density rules) passed on both filled GDS without a marker
+(`runs/drc-full.rst`); `make signoff` itself has not yet ended in one piece
+on this machine. Release 1.1 stays the release that stands until it does.
 
 Release 1.2 against release 1.1:
 
@@ -233,11 +233,7 @@ Open:
   (`runs/repair-buffers.rst`).
 * Release 1.2 is not released (see Status): `make signoff` ran out of the
   machine's 48 GB in the ECO level's release run, which passed only when run
-  alone with swap added; the kit's extra rules
-  have not run to their end on either filled GDS (on the first fill they
-  found 581 filler spacing faults, since mended; on the mended fill their
-  filler spacing part finished without a marker before the run was stopped
-  for memory; `runs/fill.rst`).
+  alone with swap added.
 * Metal density of releases 1.0.1 and 1.1: their layouts, filled by the
   kit's metal fill, fail sign-off's density rules on Metal1 to Metal5
   (`runs/fill.rst`); release 1.2's own fill is what mends it.
@@ -298,8 +294,9 @@ recorded first by runs with `--record`. `make model`
 runs the protocol models (outside CI, needs the `rumur` package).
 
 Outside `make signoff`, each on the layouts as they stand: `make drc-full`
-and `make drc-full-eco` (the kit's extra DRC rules on the filled GDS, about 1
-h 45 min and 25 GB each without fill, one at a time), `make fill-picture`,
+and `make drc-full-eco` (the kit's extra DRC rules and the density rules on
+the filled GDS, 1 h 24 min and up to about 25 GB each; the two side by side
+took 48 GB and 7 GB of swap), `make fill-picture`,
 `make fill-extract`, `fill-kit`, `fill-sensitivity`, `fill-parasitics`,
 `fill-gds` and `fill-drc` with `FILL_LEVEL=final` or `FILL_LEVEL=eco/round3`
 (`runs/fill.rst`). The GDS that each level delivers and that sign-off reads
