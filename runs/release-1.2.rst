@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 07942f8. It keeps release 1.1's base (the same DEF,
+Release 1.2 is commit d44c26d. It keeps release 1.1's base (the same DEF,
 sha256 ``7f0631c2...``), delivers both steppings with the block's own metal
 fill (``scripts/metal_fill.py``, ``runs/fill.rst``), and makes the B
 stepping by three ECO rounds on the base, the third of which repairs setup
@@ -9,13 +9,16 @@ with round 2's fill counted (``runs/eco.rst``). Its figures were recorded
 first in the working build at commit 78e50eb: the fill stage's density
 reports, ``make fill-timing-check``, ``make eco`` and record runs of the B
 stepping (``--only slack,placement,size,exceptions,power,electrical
---record``, then ``--only routing,clocks --record``). The base was not
-recorded again: its DEF is release 1.1's, and the release run's ``record``
-check compares its figures with release 1.1's record. From 78e50eb to
-07942f8 only records, pictures and the README changed.
+--record``, then ``--only routing,clocks --record``). From 78e50eb to
+07942f8 only records, pictures and the README changed, and from 07942f8 to
+d44c26d only this file and the README. The first clean checkout below was
+of 07942f8; ``make signoff`` did not end in one piece there. The second,
+of d44c26d, is the release (section "Make signoff from a clean checkout of
+d44c26d"). The kit's extra rules ran on both filled GDS between the two
+(``runs/drc-full.rst``).
 
-Clean checkout
---------------
+Clean checkout of 07942f8
+-------------------------
 
 A fresh clone of commit 07942f8, with an empty build folder, ran ``make
 signoff SIGNOFF_ARGS=--release`` once, from 15:16 (``/usr/bin/time``: 2 h
@@ -138,12 +141,128 @@ their filled GDS with the density rules: the base within ``make signoff``,
 the ECO level in a run of its own after ``make signoff``'s own ECO run was
 stopped for memory. ``make signoff`` itself did not end with exit 0.
 
-Figures
--------
+Figures of the first clean checkout
+-----------------------------------
 
-From the base's release run of the clean checkout, against what the README
+From the base's release run of the clean checkout of 07942f8, against what the README
 gave before it: power 160.3 mW (160.30), setup slack at slow +0.12748 ns
 (+0.127), hold slack at fast +0.12723 ns (+0.127), cell area 2.8563e+06
 um2, wire length 1.1087e+07 um, throughput 3966 updates per kcycle (random
 3883) and latency 7 cycles, as the README gave; ``record`` compared all 18
 figures within its bar.
+
+Make signoff from a clean checkout of d44c26d
+---------------------------------------------
+
+A fresh clone of commit d44c26d, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--release`` once, from 20:32 (``/usr/bin/time``: 2 h 6
+min 39 s, exit 0, at most 26.1 GB in one process). The machine had the 16
+GB swap file of the section above. ``make drc-full`` and ``make
+drc-full-eco`` (``runs/drc-full.rst``) were still running in the working
+build when it started; its top-level make was stopped (SIGSTOP) at 21:01,
+once its antenna and project checks had begun, and continued at 21:04 when
+both had ended, so that nothing else ran beside its sign-off runs. Nothing
+else of the project ran from then on.
+
+1. The rebuild of both databases, the ECO rounds and the fill stages of
+   both levels, with the timing with the fill, done by 21:01. The DEFs of
+   the base and of round 3 are the same files as before (sha256
+   ``7f0631c2...`` and ``0e02fb51...``); the filled GDS of both levels
+   differ from the working build's only in the date fields of their header
+   records (the same short script as in ``runs/drc-full.rst``). The fill
+   drew 1,311,500 shapes on the base and 1,311,550 on round 3::
+
+       physical frozen: PASS
+       eco count: PASS, 112 of 144967 base instances changed in 3 rounds (0.077 %, limit 3.0 %)
+       fill_slack: A stepping, base, 6.400 ns, setup at slow with its fill: WNS +0.052 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: A stepping, base, 6.400 ns, hold at fast with its fill: WNS +0.122 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: B stepping, eco/round3, 6.154 ns, setup at slow with its fill: WNS +0.050 ns, TNS 0.000 ns, 0 ends failing, pass
+       fill_slack: B stepping, eco/round3, 6.154 ns, hold at fast with its fill: WNS +0.122 ns, TNS 0.000 ns, 0 ends failing, pass
+
+2. The stricter antenna check of both GDS (``antenna_strict: PASS``, 2114
+   and 2119 s), beside the views, the scan shift and four-state reset
+   checks of both netlists (PASS) and ``clock_groups: all checks passed``
+   (macro lead 0.955 ns at slow), until 21:36.
+3. The two release runs, one after the other, each on its level's filled
+   GDS with the density rules::
+
+       SIGNOFF PASS frer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+       SIGNOFF PASS frer_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   The base's run took 31 minutes (21:36 to 22:07; drc 1847 s, lvs 1548
+   s, routing 1221 s, ir 1141 s), the ECO level's 32 (to 22:39; drc 1886
+   s, lvs 1597 s, routing 1314 s, ir 1116 s, frozen 665 s). Lock 3 of 3
+   and 2 of 2 items, ``goals`` 3 of 3 and 4 of 4 (the ECO count among the
+   latter), ``record`` 18 of 18 figures compared with ``runs/signoff.csv``
+   at both levels. No report database of either drc holds an item
+   (``front``, ``back``, ``wells``, ``density``); the kit's extra rules are
+   left out of a release run by sign-off above 10,000 cells and ran in
+   ``make drc-full`` and ``make drc-full-eco``.
+
+The machine's memory in use, read every 30 s with ``free`` by a logger
+outside the project, reached 44.9 GB during the base's run and 47.9 GB
+with 0.9 GB of swap during the ECO level's run: ``make signoff`` ends in
+one piece on this machine only with swap beside its 48 GB.
+
+Figures of the two release runs (sign-off's figures line), against the
+README before them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A stepping, base
+     - B stepping, ECO round 3
+     - README before
+   * - Power, workload, typical
+     - 160.3 mW
+     - 166.69 mW
+     - 160.30 and 166.69 mW
+   * - Setup slack, slow
+     - +0.12748 ns
+     - +0.086113 ns
+     - +0.127 and +0.086 ns
+   * - Hold slack, fast
+     - +0.12723 ns
+     - +0.12723 ns
+     - +0.127 ns
+   * - Cell area
+     - 2.8563e+06 um2
+     - 2.8566e+06 um2
+     - 2,856,292 and 2,856,580 um2
+   * - Wire length
+     - 1.1087e+07 um
+     - 1.1087e+07 um
+     - 11.087 m
+   * - Throughput (random), latency
+     - 3966 (3883) updates per kcycle, 7 cycles
+     - the same
+     - the same
+   * - Density, Metal1 to Metal5 (density deck)
+     - 45.92, 36.72, 36.99, 41.28, 48.24%
+     - 45.92, 36.71, 36.99, 41.28, 48.24%
+     - 45.91 (fill stage), 36.72, 36.99, 41.28, 48.24%
+   * - Density, TopMetal1, TopMetal2, Activ, GatPoly
+     - 49.82, 34.11, 35.44, 21.49%
+     - 49.82, 34.11, 35.44, 21.50%
+     - 49.82, 34.11, 35.44%
+
+Every figure that the README gave came out the same. So release 1.2 is
+signed off: SIGNOFF PASS with ``--release`` at both levels on the filled
+GDS within one ``make signoff`` from a clean checkout, the kit's extra
+rules and density rules with no marker on both filled GDS, and setup and
+hold met with the fill counted at both levels.
+
+Record run of the base
+----------------------
+
+The base's figures in ``runs/signoff.csv`` had come from release 1.1's
+record runs of the same DEF. After the release runs, a record run of the
+base in the working build at commit 520b406 (``signoff run
+signoff/frer.toml --only
+slack,placement,size,exceptions,power,routing,electrical,clocks --record``,
+22:42 to 22:55) passed its 8 checks and wrote 12 figures (cell area
+2.8563e+06 um2, wire length 1.1087e+07 um, power 160.3 mW, setup slack
++0.12748 ns, hold slack +0.12723 ns, among them); ``runs/signoff.csv`` came
+out unchanged (``git diff`` empty), so the record that the release runs
+compared with is the base's own.

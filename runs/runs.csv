@@ -31,7 +31,7 @@ layout-8,final,6.154,0.010,0.000,0.112,none,0,,same layout; an ECO round resized
 layout-9,final,6.4,0.156,0.000,0.115,none (3 gcells),0,,placement blockage of the keep-out widened to the gcell grid; 144111 instances without fill; the signed-off base
 layout-9,final,6.154,-0.090,-0.131,0.115,none,0,,same layout; 2 crossbar ends short
 eco-1,ECO round 1,6.154,0.053,0.000,0.115,none,0,,from layout-9: 4 cells resized (0.003%); the B stepping
-eco-2,ECO round 2,6.154,0.148,0.000,0.115,none,0,2865760,from eco-1: setup repaired with wire capacitance x1.06 at slow; 72 cells resized (76 in all, 0.053%); the B stepping of release 1.0.1
+eco-2,ECO round 2,6.154,0.148,0.000,0.115,none,0,2865760,"from eco-1: setup repaired with wire capacitance x1.06 at slow; 72 cells resized (76 in all, 0.053%); the B stepping of release 1.0.1"
 eco-2 with the kit's metal fill as VSS,timing of a copy,6.154,0.115,0.000,0.119,not routed,not run,,copy of eco-2 with the kit's metal fill drawn as grounded wiring; wire capacitance +1.662% at slow
 layout-9 with the kit's metal fill as VSS,timing of a copy,6.4,0.099,0.000,0.119,not routed,not run,,copy of layout-9 with the kit's metal fill drawn as grounded wiring; wire capacitance +1.662% at slow
 expA,final,6.4,0.413,0.000,0.132,none (4 gcells),0,,release 1.0 RTL; the placer keeps neither of its repair passes; 30673 repair buffers (41861 in layout-9); 176.71 mW against 174.41; not kept (runs/repair-buffers.rst)
@@ -46,8 +46,10 @@ layout-10 with port buffers put back,global route,6.4,-0.067,,0.057,11 gcells,no
 layout-11,final,6.4,0.127,0.000,0.127,none (14 gcells),0,2856292,both placer repairs kept again and the clock tree slew aim 0.18 ns (commit 75e5669); 160.30 mW; record runs pass slack power electrical clocks routing; the base of release 1.1 as built
 layout-11,final,6.154,-0.119,-0.507,0.127,none,0,,same layout; 8 ends short at slow
 eco-r11b-1,ECO round 1,6.154,0.050,0.000,0.127,none,0,,from layout-11: 22 cells resized
-eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built; record runs pass slack power electrical placement size exceptions routing clocks
+eco-r11b-2,ECO round 2,6.154,0.086,0.000,0.127,none,0,,"setup repaired with wire capacitance x1.06 at slow; 77 cells resized (96 in all, 0.066%); the B stepping of release 1.1 as built; record runs pass slack power electrical placement size exceptions routing clocks"
 fill-12-base,final with own fill,6.4,0.052,0.000,0.122,none,0,2856292,layout-11 (release 1.1's base) with the block's own metal fill drawn as grounded metal: wire capacitance +11.74% at slow; make fill-timing-check at commit 78e50eb
 fill-12-r2,ECO round 2 with own fill,6.154,-0.063,-0.120,0.122,none,0,,eco-r11b-2 (release 1.1's B stepping) with its own first fill (before its spacing faults were mended) as grounded metal; 4 ends short at slow
-eco-r12-3,ECO round 3,6.154,0.086,0.000,0.127,none,0,,from eco-r11b-2 on its fill extraction at both corners: 16 cells resized (112 in all, 0.077%); the B stepping of release 1.2 as built at 78e50eb
+eco-r12-3,ECO round 3,6.154,0.086,0.000,0.127,none,0,,"from eco-r11b-2 on its fill extraction at both corners: 16 cells resized (112 in all, 0.077%); the B stepping of release 1.2 as built at 78e50eb"
 fill-12-r3,ECO round 3 with own fill,6.154,0.050,0.000,0.122,none,0,,eco-r12-3 filled again and timed with its own fill as grounded metal; margin beyond the fill +2.43% (base +1.97%)
+rel12-base,sign-off release run,6.4,0.127,0.000,0.127,none,0,2856292,layout-11 with its own fill: SIGNOFF PASS frer --release (30 passed) on the filled GDS with the density rules in make signoff from a clean checkout of d44c26d; 160.30 mW; drc 1847 s; lvs 1548 s
+rel12-b,sign-off release run,6.154,0.086,0.000,0.127,none,0,2856580,eco-r12-3 with its own fill: SIGNOFF PASS frer_eco --release (31 passed; frozen against the base) in the same make signoff; 166.69 mW; drc 1886 s; lvs 1597 s

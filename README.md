@@ -9,19 +9,18 @@ the same lane, in order, seven cycles later. A sequence generator numbers 256
 originated streams, and software reaches counters, configuration and stream
 state over AXI4-Lite. The block is handed over as two databases: the A
 stepping at 156.25 MHz, which is the base, and the B stepping at 162.5 MHz,
-which is the base after a timing ECO. Both are signed off as release 1.1
-(commit 1953427), which lowers the workload power by 8% against release 1.0;
-releases 1.0 (commit c101f2e) and 1.0.1 (commit ebba067) stay buildable from
-their own checkouts. The layouts that this commit builds, for release 1.2,
-carry the block's own metal fill, which brings both steppings within the
-kit's density rules, and a third ECO round that closes the B stepping's
-timing with that fill counted; they are not signed off by a release run yet
-(see Status).
+which is the base after a timing ECO. Both are signed off as release 1.2
+(commit d44c26d), which delivers them with the block's own metal fill,
+within the kit's density rules, and closes the B stepping's timing with
+that fill counted by a third ECO round. Release 1.1 (commit 1953427)
+lowered the workload power by 8% against release 1.0; releases 1.0 (commit
+c101f2e), 1.0.1 (commit ebba067) and 1.1 stay buildable from their own
+checkouts.
 
 ![B stepping layout](runs/layout.png)
 
 The B stepping's layout as built for release 1.2 in the working build at
-commit 78e50eb: 2979 x 2128 um of core, lanes in the west, the four bank
+commit 78e50eb (the same DEF as release 1.2's clean checkout): 2979 x 2128 um of core, lanes in the west, the four bank
 columns on the north and south edges, the 250 um keep-out in the middle band,
 the sequence generator's macro in the north-west corner. The 112 cells that
 the three ECO rounds resized are marked with 40 um squares. The picture is
@@ -37,36 +36,66 @@ the layer's direction, fitted into the gaps that keep 0.42 um from the wires.
 
 ## Targets and results
 
-### Release 1.2, as built (not released yet)
+### Release 1.2, the release that stands
 
-Release 1.2 keeps release 1.1's base (the same DEF), delivers both
-steppings with the block's own metal fill (`scripts/metal_fill.py`, a stage
-after each level's GDS), and adds a third ECO round that closes the B
-stepping's setup with its fill counted. The figures below are from the
-working build at commit 78e50eb (fill, ECO round 3, timing with the fill)
-and from sign-off's record runs of the B stepping there (`--only
-slack,placement,size,exceptions,power,electrical --record`, then `--only
-routing,clocks --record`); the base's recorded figures are release 1.1's,
-since its DEF is the same. The sign-off verdicts are the release runs of a
-clean checkout of commit 07942f8 on the filled GDS (see Status).
+Release 1.2 is commit d44c26d. It keeps release 1.1's base (the same DEF),
+delivers both steppings with the block's own metal fill
+(`scripts/metal_fill.py`, a stage after each level's GDS), and adds a third
+ECO round that closes the B stepping's setup with its fill counted. Both
+levels gave SIGNOFF PASS with `--release` on their filled GDS, with the
+density rules, in one `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of d44c26d (2 h 7 min; `runs/release-1.2.rst`), and every figure
+of those runs came out as the table gives it. The figures were recorded
+first in the working build at commit 78e50eb (fill, ECO round 3, timing
+with the fill, sign-off's record runs of the B stepping) and the base's
+again, after the release runs, by a record run in the working build at
+commit 520b406 (`--only
+slack,placement,size,exceptions,power,routing,electrical,clocks --record`:
+8 checks passed, and the 12 figures it wrote left `runs/signoff.csv`
+unchanged, release 1.1's record of the same DEF).
 
 | Target | Required | A stepping, base, 6.4 ns | B stepping, ECO round 3, 6.154 ns | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | SIGNOFF PASS, 30 passed (drc with the density rules 2237 s, lvs 1847 s) | SIGNOFF PASS, 31 passed (drc with the density rules 1995 s, lvs 1715 s), in a run of its own: `make signoff`'s run was stopped by the kernel for memory | `make signoff SIGNOFF_ARGS=--release`, clean checkout of 07942f8, `runs/release-1.2.rst` |
-| Density, Metal1 to Metal5, over the die | 35 to 60% | 45.91, 36.72, 36.99, 41.28, 48.24% | the same within 0.01 point | fill stage's report; sign-off drc on a copy of the first fill gave its figures to 0.01 point |
-| Density, Metal1 to Metal5, worst 800 um window | 25 to 75% | 41.58, 28.51, 27.72, 29.85, 33.31% | the same | fill stage's report |
-| Density, TopMetal1 and TopMetal2 | 25 to 70% | 49.82% and 34.11% (worst windows 49.29 and 33.68%) | the same | fill stage's report |
-| Density rules and main DRC deck with the fill | no marker | PASS on a copy of the base's first fill, without the TopMetal2 channels (1900 s, 8.3 GB); lvs on it PASS (1533 s, 6.8 GB) | not run | `make fill-drc`, `runs/fill.rst` |
+| Sign-off verdict | SIGNOFF PASS with `--release` on the filled GDS | SIGNOFF PASS, 30 passed (drc with the density rules 1847 s, lvs 1548 s) | SIGNOFF PASS, 31 passed (drc with the density rules 1886 s, lvs 1597 s, frozen against the base) | `make signoff SIGNOFF_ARGS=--release`, clean checkout of d44c26d, `runs/release-1.2.rst` |
+| Density rules (global and 800 um windows) with the fill | no marker | PASS, no marker (see the density table below) | PASS, no marker | sign-off drc with `density = true`, release runs |
 | The kit's extra rules with the fill (Fil.a1, .b, .d), with the density rules | no marker | PASS, no marker in any part (862 rules and density, 5052 s, 1 h 24 min); the first fill had 581 markers of M2Fil.b to M5Fil.b (filler 0.21 to 0.41 um apart), mended by dropping 1,044 shapes | PASS, no marker in any part (5058 s, 1 h 24 min) | `make drc-full`, `make drc-full-eco`, working build of d44c26d; `runs/drc-full.rst`, `runs/fill.rst` |
-| Setup at slow, own fill as grounded metal | slack >= 0 | +0.052 ns (no fill: +0.127) | +0.050 ns (no fill: +0.086) | `make fill-timing-check` |
-| Hold at fast, own fill as grounded metal | slack >= 0 | +0.122 ns (no fill: +0.127) | +0.122 ns (no fill: +0.127) | `make fill-timing-check` |
+| Setup at slow, own fill as grounded metal | slack >= 0 | +0.052 ns (no fill: +0.127) | +0.050 ns (no fill: +0.086) | `make fill-timing-check`, in the clean checkout's `make signoff` |
+| Hold at fast, own fill as grounded metal | slack >= 0 | +0.122 ns (no fill: +0.127) | +0.122 ns (no fill: +0.127) | `make fill-timing-check`, in the clean checkout's `make signoff` |
 | Margin beyond the fill | none | +1.97% of wire capacitance | +2.43% | `scripts/fill_sensitivity.py` on the fill copies |
-| Power, workload, typical | at most 165.7 and 172.3 mW | 160.30 mW (release 1.1's record); 162.66 mW with the fill as grounded metal, a figure only | 166.69 mW; 169.14 mW with the fill as grounded metal, a figure only | sign-off power; `--only power` on the fill copies |
-| Setup / hold at sign-off, no fill | slack >= 0 | +0.127 / +0.127 ns | +0.086 / +0.127 ns | sign-off slack, record runs |
-| Electrical, routing, clocks | clean | clean (release 1.1's runs) | clean; 11.087 m of wire; cell area 2,856,580 um2 | sign-off electrical, routing, clocks, placement, record runs |
+| Power, workload, typical | at most 165.7 and 172.3 mW | 160.30 mW; 162.66 mW with the fill as grounded metal, a figure only | 166.69 mW; 169.14 mW with the fill as grounded metal, a figure only | sign-off power, release runs; `--only power` on the fill copies |
+| Setup / hold at sign-off (its extraction leaves fill out), `func` and `shift` | slack >= 0 | +0.127 / +0.127 ns | +0.086 / +0.127 ns | sign-off slack, release runs |
+| Electrical, routing, clocks | clean | clean; mean clock arrival at the port registers 2.129 ns at slow (csr_clk 2.137 ns), port skew 0.200 ns, clock slew 119.7 ps at typical | clean; the same tree | sign-off electrical, routing, clocks, release runs |
+| Throughput and latency | as release 1.0 | 3966 updates per kcycle (random 3883), 7 cycles | the same | sign-off bench |
+| Static IR drop | <= 2% | 0.081% (0.976 mV) | 0.085% (1.015 mV) | sign-off ir |
+| LVS, antenna, the stricter antenna deck | clean | clean | clean | sign-off lvs and antenna; `make antenna-strict` and `antenna-strict-eco` in `make signoff` (GDS without fill, which is floating and joins no gate) |
+| Logic (equiv, rtl, gatesim, frozen), mutants, coverage | pass; 85% and 70%; 90% | pass; 28 of 30 and 18 of 20; 100% of lines, 97.2% of branches | pass, frozen against the base; the same | sign-off |
+| Cell area, wire length, die | die <= 6,460,000 um2 | 2,856,292 um2; 11.087 m; 6,450,395 um2 | 2,856,580 um2; 11.087 m; the same die | sign-off placement, routing |
 | Instances changed by the ECO | <= 3% of the base's | | 112 of 144,967 (0.077%) in three rounds | `make eco-count`, `runs/eco.rst` |
 
-### Release 1.1, the release that stands
+Density by layer, before and after the block's own fill. Own metal, fill,
+total and the worst 800 um window are the fill stage's report on the base
+(`build/frer/final/fill/density.rpt`, the same in the clean checkout of
+d44c26d); the B stepping's agree within 0.01 point on every layer. The
+density deck of both release runs gave the totals to 0.01 point (Metal1
+45.92%) and no window marker. Before: release 1.1's base filled by the
+kit's metal fill, density deck on the copy (`runs/fill.rst`).
+
+| Layer | Rule: global, window | Before (1.1, the kit's fill) | Own metal | Own fill | Total | Worst 800 um window |
+|---|---|---|---|---|---|---|
+| Metal1 | 35 to 60%, 25 to 75% | 31.31% | 29.44% | 16.47% | 45.91% | 41.58% |
+| Metal2 | 35 to 60%, 25 to 75% | 19.53% | 15.12% | 21.59% | 36.72% | 28.51% |
+| Metal3 | 35 to 60%, 25 to 75% | 23.18% | 20.59% | 16.39% | 36.99% | 27.72% |
+| Metal4 | 35 to 60%, 25 to 75% | 21.91% | 17.34% | 23.94% | 41.28% | 29.85% |
+| Metal5 | 35 to 60%, 25 to 75% | 21.07% | 16.71% | 31.53% | 48.24% | 33.31% |
+| TopMetal1 | 25 to 70% | 32.51% | 13.13% | 36.69% | 49.82% | 49.29% |
+| TopMetal2 | 25 to 70% | 47.58% | 0.00% | 34.11% | 34.11% | 33.68% |
+| Activ | 35 to 55% | 35.44% | 35.44% | none | 35.44% | |
+| GatPoly | at least 15% | 21.49% | 21.49% | none | 21.49% (B 21.50%) | |
+
+The worst window of Metal2 to Metal5 holds the keep-out, which carries
+neither metal nor fill on those layers (`doc/integration.rst`).
+
+### Release 1.1
 
 Release 1.1 is commit 1953427. Both levels gave SIGNOFF PASS with
 `--release` in `make signoff SIGNOFF_ARGS=--release` from a clean checkout
@@ -143,25 +172,24 @@ grounded metal (+1.637% of wire capacitance) leaves +0.090 and +0.063 ns
 (`runs/fill.rst`; the fill copies of 6b1082c gave the same). Copies of
 both levels filled with the kit's metal fill fail the density rules on
 Metal1 to Metal5, as release 1.0.1's did (same checkout, `runs/fill.rst`).
-The integration notes (`doc/integration.rst`) give release 1.1's figures.
+The integration notes (`doc/integration.rst`) give release 1.1's figures
+beside release 1.2's.
 
 ## Status
 
-Release 1.2 is built but not released: this commit's layouts carry the
-block's own metal fill and ECO round 3, and their timing with the fill is
-closed (`runs/fill.rst`, `runs/eco.rst`). `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 07942f8 rebuilt both
-layouts unchanged and gave SIGNOFF PASS for the base on its filled GDS with
-the density rules, but the kernel stopped the ECO level's release run for
-memory (its sign-off process at 22.8 GB) before its drc, lvs, ir and
-routing reported. Run again alone in the same checkout, with a 16 GB swap
-file added to the machine, the ECO level's release run gave SIGNOFF PASS
-(31 passed; `runs/release-1.2.rst`). So both levels of commit 07942f8 pass
-sign-off's release run on their filled GDS, and `make drc-full` and `make
-drc-full-eco` (the kit's extra rules, which hold the filler rules Fil.a1, .b
-and .d, with the density rules) passed on both filled GDS without a marker
-(`runs/drc-full.rst`); `make signoff` itself has not yet ended in one piece
-on this machine. Release 1.1 stays the release that stands until it does.
+Release 1.2 is commit d44c26d and is the release that stands. One `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of it rebuilt both
+layouts unchanged, filled them, timed both with their fill, passed the
+stricter antenna check and the project's own checks, and gave SIGNOFF PASS
+with `--release` at both levels on their filled GDS with the density rules
+(30 and 31 checks passed; 2 h 7 min, exit 0; `runs/release-1.2.rst`).
+`make drc-full` and `make drc-full-eco` (the kit's extra rules, which hold
+the filler rules Fil.a1, .b and .d, with the density rules) passed on both
+filled GDS without a marker (`runs/drc-full.rst`). The first clean checkout,
+of commit 07942f8, did not end in one piece: the kernel stopped its ECO
+level's release run for memory, which then passed alone with a 16 GB swap
+file added to the machine (same file). The release's `make signoff` ran
+with that swap file in place and used up to 0.9 GB of it.
 
 Release 1.2 against release 1.1:
 
@@ -182,7 +210,7 @@ Release 1.2 against release 1.1:
 * The integration notes say what the chip keeps over the filled block
   (`doc/integration.rst`, section "Antennas and fill").
 
-Release 1.1 is commit 1953427 and is the release that stands: both levels
+Release 1.1 is commit 1953427: both levels
 gave SIGNOFF PASS with `--release` in a clean checkout of it, after record
 runs of their own (`runs/release-1.1.rst`). Its first attempt, commit
 6c89383, failed sign-off's electrical check on the base and is not a
@@ -216,6 +244,13 @@ Closed:
   commit c14e725), the testbench (`tb/`, locked since release 1.0),
   constraints by mode (`constraints/`), and the flow from synthesis to GDS
   (`flow/`, `tools/`).
+* Release 1.2's layouts: the block's own metal fill at both levels within
+  the kit's density rules, SIGNOFF PASS at both levels with `--release` on
+  the filled GDS in one `make signoff` from a clean checkout, the kit's
+  extra rules and density rules with no marker on both filled GDS, setup
+  and hold met at both levels with the fill as grounded metal, the
+  integration notes on the filled block (`runs/release-1.2.rst`,
+  `runs/drc-full.rst`, `runs/fill.rst`, `doc/integration.rst`).
 * Release 1.1's layouts: SIGNOFF PASS at both levels from a clean checkout,
   the stricter antenna deck on both GDS, the kit's extra DRC rules on both
   levels, fill margins of both steppings, the hand-off views and the
@@ -231,12 +266,17 @@ Open:
 * Repair buffers: the count is not lower than release 1.0's (42,211 against
   41,861); the one setting that lowered it was dropped for the port buffer
   (`runs/repair-buffers.rst`).
-* Release 1.2 is not released (see Status): `make signoff` ran out of the
-  machine's 48 GB in the ECO level's release run, which passed only when run
-  alone with swap added.
+* `make signoff` needs more than the machine's 48 GB at its peak: the
+  release's run reached 47.9 GB in use and 0.9 GB of swap in the ECO
+  level's sign-off run, and without swap the kernel stopped that run at
+  release 1.2's first attempt (`runs/release-1.2.rst`). The filled GDS adds
+  the density rules and 1.3 million shapes to drc and lvs. A machine that
+  runs it needs swap or more memory; nothing else may run beside its
+  sign-off runs.
 * Metal density of releases 1.0.1 and 1.1: their layouts, filled by the
   kit's metal fill, fail sign-off's density rules on Metal1 to Metal5
-  (`runs/fill.rst`); release 1.2's own fill is what mends it.
+  (`runs/fill.rst`); release 1.2 delivers the block with its own fill,
+  which passes them, and is the layout to take.
 * The margin left beyond the block's own fill, drawn as grounded metal, is
   about 2% of wire capacitance (+1.97% on the base, +2.43% on the B
   stepping). The grounded fill is taken as the bound of the floating fill,
@@ -283,12 +323,15 @@ stricter antenna check of both GDS beside the hand-off views and the
 project's own checks (scan shift, four-state reset, clock groups; macro
 places, special wiring and changed instances run with the ECO), and then the
 whole sign-off of both levels, one after the other. In the clean checkout of
-release 1.1 it took 2 h 44 min: the rebuild of both databases and their
-views 22 minutes, the antenna check 41 and 45 minutes a GDS, and each release
-run about 28 minutes. A whole sign-off run reaches about 40 GB by itself (its
-own process alone 21 to 23 GB), so it needs the
-machine's 48 GB to itself: beside other runs it was stopped by the kernel
-for memory three times. With `SIGNOFF_ARGS=--release` it gives the release
+release 1.2 it took 2 h 7 min: the rebuild of both databases, the ECO
+rounds, the fill of both levels and their timing 28 minutes, the antenna
+check 35 minutes for each GDS side by side, and the release runs 31 and 32
+minutes (release 1.1's, without fill: 2 h 44 min, the release runs about 28
+minutes each). A whole sign-off run on the filled GDS reaches about 45 GB
+by itself (its own process alone up to 26 GB), and the ECO level's went
+beyond the machine's 48 GB: it needs the machine to itself and some swap
+(see Open); beside other runs, or without swap, it was stopped by the
+kernel for memory. With `SIGNOFF_ARGS=--release` it gives the release
 runs, which compare the figures with `runs/signoff.csv`; a changed layout is
 recorded first by runs with `--record`. `make model`
 runs the protocol models (outside CI, needs the `rumur` package).
