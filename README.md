@@ -20,12 +20,13 @@ checkouts.
 ![B stepping layout](runs/layout.png)
 
 The B stepping's layout as built for release 1.2 in the working build at
-commit 78e50eb (the same DEF as release 1.2's clean checkout): 2979 x 2128 um of core, lanes in the west, the four bank
-columns on the north and south edges, the 250 um keep-out in the middle band,
-the sequence generator's macro in the north-west corner. The 112 cells that
-the three ECO rounds resized are marked with 40 um squares. The picture is
-made from the DEF by `make picture-eco` and scaled to 800 pixels, so it shows
-no fill; the base alone is in `runs/layout_base.png`.
+commit 78e50eb (the same DEF as release 1.2's clean checkout): 2979 x 2128 um
+of core, lanes in the west, the four bank columns on the north and south
+edges, the 250 um keep-out in the middle band, the sequence generator's macro
+in the north-west corner. The 112 cells that the three ECO rounds resized are
+marked with 40 um squares. The picture is made from the DEF by `make
+picture-eco` and scaled to 800 pixels, so it shows no fill; the base alone is
+in `runs/layout_base.png`.
 
 ![Metal3 and its fill](runs/fill_zoom.png)
 
