@@ -315,7 +315,9 @@ three layouts. A run of `.ci/run` on a clean checkout of commit e187c71
 (before the fill's spacing faults were mended), beside other large runs,
 passed 12 of the 13 steps in 1 h 23 min; the kernel stopped the sign-off
 process of the ECO level's equivalence step for memory, and that step,
-run again alone in the same checkout, passed (equiv, rtl and frozen).
+run again alone in the same checkout, passed (equiv, rtl and frozen). A run of `.ci/run` on a clean checkout of
+commit 9e1cf01, with nothing else running, passed all thirteen steps in 1 h
+4 min (the fill step 16 minutes).
 
 `make signoff` rebuilds both databases from committed files, fills both
 (`make fill`) and times each with its fill drawn as grounded metal (`make
