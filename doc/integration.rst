@@ -22,13 +22,14 @@ edges to ``csr_clk``, so its CSR edges are the master's edges, and every AXI
 transfer is timed as a synchronous path between the master and the block.
 
 ``csr_phase`` must come from a register on ``clk`` in the divider, and it must
-keep toggling whenever ``csr_rst_n`` is high. The block registers it and
-enables its clock gate with the inverse of the registered value, so a
-``csr_phase`` that stops low lets every ``clk`` edge through to ``csr_clk``,
-and one that stops high lets none through. Neither is timed. To avoid
-an untimed CSR domain, the chip must start the divider before it releases
-``csr_rst_n``, and must assert ``csr_rst_n`` before it stops the divider. The
-core domain does not depend on ``csr_phase``.
+toggle as the interface chapter, section "Clocks", requires. The block
+registers it and enables its clock gate with the inverse of the registered
+value, so a ``csr_phase`` that stops low lets every ``clk`` edge through to
+``csr_clk``, and one that stops high lets none through. Neither is timed. The
+chip must therefore start the divider before it releases ``csr_rst_n``, and
+must not stop the divider until ``csr_rst_n`` has been low for its minimum
+length (4 ``csr_clk`` cycles). The core domain does not depend on
+``csr_phase``.
 
 Resets
 ------

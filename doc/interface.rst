@@ -173,7 +173,8 @@ that follows a cycle in which ``csr_phase`` was low, so a ``csr_phase`` held low
 would let every edge through. The AXI inputs are sampled, and the AXI outputs and ``irq``
 change, only on rising edges of ``csr_clk``.
 
-``csr_phase`` must toggle whenever either reset is released. It must not stop
+``csr_phase`` must toggle whenever ``csr_rst_n`` is high, and for the minimum
+length of ``csr_rst_n`` (section "Resets") after it falls. It must not stop
 while an AXI access is outstanding.
 
 Descriptor
@@ -203,7 +204,8 @@ Lanes and ordering
 Each lane accepts one descriptor per cycle while ``desc_ready`` is high.
 ``desc_ready`` is high while the lane holds fewer than 32 descriptors whose
 verdicts have not yet left on ``verd_valid``, and the core domain is out of
-reset. A lane never accepts a 33rd outstanding descriptor.
+reset. A verdict counts until the rising edge that ends its cycle on
+``verd_valid``. A lane never accepts a 33rd outstanding descriptor.
 
 Every accepted descriptor gets exactly one verdict, on its own lane, and the
 verdicts of a lane leave in the order in which its descriptors were accepted.
@@ -217,9 +219,10 @@ buffer while an older verdict of the same lane is outstanding. A lane with no
 other outstanding descriptor, whose bank is idle, is uncontended. The verdict
 of every uncontended descriptor is valid within 9 cycles of its acceptance.
 
-With every lane backlogged and bank-balanced traffic (each four consecutive
-descriptors of a lane address the four banks), the unit retires four
-descriptors per cycle, less the slots taken by sweeps and CSR accesses.
+With every lane backlogged and bank-balanced traffic (each lane addresses the
+four banks in one fixed order that repeats every four descriptors), the unit
+retires four descriptors per cycle, less the slots taken by sweeps and CSR
+accesses.
 
 Verdicts and reason codes
 -------------------------
@@ -348,7 +351,9 @@ lost in a row and the reordering of the paths on top), or the talker waits
 for the stream's timeout, with no frame in flight, before it restarts. A
 restart from 3 to 0 without a timeout discards the new frames 0 to 3.
 
-Every verdict increments the per-reason counter of its reason.
+Every verdict increments the per-reason counter of its reason. A verdict is
+counted by the edge that ends its cycle on ``verd_valid``, and earlier while
+it waits in the reorder buffer.
 
 Updates of one stream take effect in the order in which the bank grants them.
 Two copies of one stream that are offered on two lanes in the same cycle are
@@ -388,7 +393,8 @@ A descriptor granted before its bank has finished passes with reason "not
 initialized" and changes no state. Every descriptor accepted 300 cycles or more
 after the release is processed on an initialized row. ``seq_req_ready`` stays low until the sequence generator is
 initialized. Stream and sequence CSR commands wait until initialization has
-ended, and ticks are ignored (as overruns) until then.
+ended. A tick at the first two rising edges after ``rst_n`` rises is ignored,
+and a later one before initialization has ended is an overrun.
 
 Sequence generator
 ------------------
@@ -403,7 +409,8 @@ after a core reset is 0.
 A CSR sequence command (``SEQ_CMD``) takes one cycle of the generator, and
 ``seq_req_ready`` is low in that cycle. A request accepted before that cycle
 sees the stream's number from before a write. Every later request counts from
-the written value.
+the written value. A ``SEQ_CMD`` read returns the number that follows every
+request accepted before its cycle.
 
 Register map
 ------------
@@ -499,10 +506,13 @@ and writes to them are ignored.
      - 0
      - [15:0] number to write, or the number read
 
-``IRQ_STATUS`` bits are set by their events and cleared by writing 1.
+``IRQ_STATUS`` bits are set by their events and cleared by writing 1. An
+event in the cycle in which a write clears its bit leaves the bit set.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, and follows a
-change within two ``csr_clk`` cycles. ``STATUS.SWEEP_BUSY`` is 1 while any bank
-is sweeping. Reading ``STREAM_CMD`` or ``SEQ_CMD`` returns 0.
+change within two ``csr_clk`` cycles. After a CSR reset, ``irq`` follows
+``IRQ_STATUS & IRQ_ENABLE`` again from the third ``csr_clk`` edge after
+``csr_rst_n`` rises. ``STATUS.SWEEP_BUSY`` is 1 while any bank is sweeping.
+Reading ``STREAM_CMD`` or ``SEQ_CMD`` returns 0.
 
 Commands
 ~~~~~~~~
@@ -533,17 +543,20 @@ AXI4-Lite behaviour
 
 The slave handles one access at a time. A write starts when both its address
 and its data have been taken. ``AWREADY`` and ``WREADY`` take the address and
-the data independently, in the same cycle or in any order. When a read
-address and a complete write are both waiting in the same ``csr_clk`` cycle,
-the write is performed first, so a read of the same register returns the
-written value. Responses use OKAY (0) and SLVERR (2). The slave holds
+the data independently, in the same cycle or in any order. When the slave
+holds a read address and the address and data of a write, and has performed
+neither, it performs the write first, so a read returns the value of every
+write whose address and data were taken no later than its address. A write
+that waits for the response of the previous write can be performed after a
+read presented later. Responses use OKAY (0) and SLVERR (2). The slave holds
 ``BVALID`` and ``RVALID`` until ``BREADY`` and ``RREADY``, and takes no new
 access of that kind before the response has been taken.
 
 Every access reaches the core domain and is answered within 300 ``csr_clk``
 cycles, a stream or sequence command included. An access that needs the core
 domain while the core domain is in reset, or that is under way when a core
-reset arrives, completes with SLVERR and, for a read, returns 0.
+reset arrives, completes with SLVERR, changes nothing after the reset, and for
+a read returns 0.
 
 Resets
 ------
@@ -570,12 +583,12 @@ The lengths count cycles in which ``clk`` runs and ``csr_phase`` toggles. They
 cover the two-stage synchronizer of each domain and the two-stage synchronous
 reset that clears the registers that launch into the other domain.
 
-While a domain is in reset, and for three cycles of its clock after the
-release, its ports accept nothing: ``desc_ready`` and ``seq_req_ready`` are low
-for the core domain, and ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` for the CSR domain. Outputs of a domain in reset are low
-(``verd_valid``, ``seq_rsp_valid``, ``s_axi_bvalid``, ``s_axi_rvalid``,
-``irq``).
+While a domain is in reset, and at the first three rising edges of its clock
+after the reset pin rises, its ports accept nothing: ``desc_ready`` and
+``seq_req_ready`` are low for the core domain, and ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` for the CSR domain. Outputs of a
+domain in reset are low (``verd_valid``, ``seq_rsp_valid``, ``s_axi_bvalid``,
+``s_axi_rvalid``, ``irq``).
 
 A core reset alone drops every descriptor, verdict and sequence request that
 is in flight, clears every register of the map, and starts initialization

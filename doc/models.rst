@@ -279,9 +279,7 @@ The models confirm the recovery rules, the four-deep bypass and the verdict
 order as the interface and microarchitecture chapters give them. They also
 show that a first copy can be discarded when a talker restarts its numbering
 inside the window without the stream timing out first. The rules cannot tell
-such frames from duplicates. A talker restart is therefore safe when the
-talker waits for the stream's timeout, with nothing left in flight, or when
-its last number before the restart is at least 15 plus the frames lost in a row
-plus the disorder between the paths (in frames) above the new first number,
-which is the model's bound counted at full size. The restart from 20 to 0 is
-therefore safe only when those two add up to no more than 5.
+such frames from duplicates. The interface chapter, section "Recovery rules",
+gives the bound within which a talker restart is safe. By that bound the
+restart from 20 to 0 is safe only when the frames lost in a row and the
+disorder between the paths (in frames) add up to no more than 4.
