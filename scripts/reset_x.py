@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from bench_lanes import LanesError, design_lanes, write_package
+
 CHECK_CYCLES = 400
 
 
@@ -34,6 +36,11 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         os.makedirs(args.out, exist_ok=True)
+        try:
+            lanes, design = design_lanes(args.sources)
+        except LanesError as error:
+            raise CheckError(str(error))
+        files.insert(len(args.sources), write_package(args.out, lanes, design))
         file_list = os.path.join(args.out, "files.f")
         with open(file_list, "w") as handle:
             handle.writelines(os.path.abspath(path) + "\n" for path in files)
@@ -51,10 +58,13 @@ def main():
             except OSError as error:
                 raise CheckError(f"the simulator did not start: {error}")
         text = open(log).read()
-        summary = re.search(r"^reset x: (\d+) cycles, (\d+) unknown output bits, unknown at power-up (\d)", text, re.M)
+        summary = re.search(r"^reset x: (\d+) lanes, (\d+) cycles, (\d+) unknown output bits, unknown at power-up (\d)",
+                            text, re.M)
         if process.returncode != 0 or summary is None:
             raise CheckError(f"the simulator ended with code {process.returncode} and no summary, see {log}")
-        cycles, unknown, power_up = (int(value) for value in summary.groups())
+        bench_lanes, cycles, unknown, power_up = (int(value) for value in summary.groups())
+        if bench_lanes != lanes:
+            raise CheckError(f"the bench compared {bench_lanes} lanes of the design's {lanes}")
         if not power_up:
             raise CheckError("the control outputs were known before reset, so the run did not start unknown")
         if cycles != CHECK_CYCLES:
@@ -66,8 +76,8 @@ def main():
     except CheckError as error:
         print(f"reset x: FAIL, {error} ({time.time() - started:.0f} s)")
         return 1
-    print(f"reset x: PASS, every control output is 0 or 1 in the {cycles} cycles after reset "
-          f"({time.time() - started:.0f} s)")
+    print(f"reset x: PASS, every control output is 0 or 1 in the {cycles} cycles after reset, "
+          f"{lanes} lanes ({design}, {time.time() - started:.0f} s)")
     return 0
 
 

@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from bench_lanes import LanesError, design_lanes, write_package
+
 CHAINS = 16
 EXTRA_BITS = 16
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -195,9 +197,14 @@ def main():
         vector_file = os.path.abspath(os.path.join(args.out, "vectors.hex"))
         with open(vector_file, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        try:
+            lanes, design = design_lanes([args.netlist])
+        except LanesError as error:
+            raise CheckError(str(error))
+        package = write_package(args.out, lanes, design)
         file_list = os.path.join(args.out, "files.f")
         with open(file_list, "w") as handle:
-            handle.writelines(os.path.abspath(path) + "\n" for path in args.models + [args.netlist, args.bench])
+            handle.writelines(os.path.abspath(path) + "\n" for path in args.models + [args.netlist, package, args.bench])
 
         log = os.path.join(args.out, "sim.log")
         run = command + [file_list, f"+vectors={vector_file}", f"+cycles={len(lines)}"]

@@ -1,6 +1,9 @@
 `timescale 1ns/1ps
 
+// LANES comes from the package bench_design, which scripts/reset_x.py writes
+// from the width of desc_ready in the design under test.
 module reset_x_tb;
+    import bench_design::LANES;
 
     localparam PERIOD = 6.4;
     localparam CORE_RESET_CYCLES = 4;
@@ -12,12 +15,12 @@ module reset_x_tb;
     reg csr_rst_n;
     reg csr_phase = 1'b0;
 
-    wire [11:0] desc_ready;
-    wire [11:0] verd_valid;
-    wire [11:0] verd_discard;
-    wire [35:0] verd_reason;
-    wire [59:0] verd_port;
-    wire [11:0] verd_tag;
+    wire [LANES-1:0] desc_ready;
+    wire [LANES-1:0] verd_valid;
+    wire [LANES-1:0] verd_discard;
+    wire [3*LANES-1:0] verd_reason;
+    wire [5*LANES-1:0] verd_port;
+    wire [LANES-1:0] verd_tag;
     wire seq_req_ready;
     wire seq_rsp_valid;
     wire [7:0] seq_rsp_stream;
@@ -42,9 +45,9 @@ module reset_x_tb;
         .rst_n(rst_n),
         .csr_rst_n(csr_rst_n),
         .csr_phase(csr_phase),
-        .desc_valid(12'd0),
+        .desc_valid({LANES{1'b0}}),
         .desc_ready(desc_ready),
-        .desc_data(384'd0),
+        .desc_data({32*LANES{1'b0}}),
         .verd_valid(verd_valid),
         .verd_discard(verd_discard),
         .verd_reason(verd_reason),
@@ -87,7 +90,7 @@ module reset_x_tb;
         csr_phase <= ~csr_phase;
     end
 
-    task check_output(input [8*16-1:0] name, input integer width, input [11:0] value);
+    task check_output(input [8*16-1:0] name, input integer width, input [LANES-1:0] value);
         integer bit_index;
         begin
             for (bit_index = 0; bit_index < width; bit_index = bit_index + 1) begin
@@ -121,8 +124,8 @@ module reset_x_tb;
         for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
             @(posedge clk);
             #(PERIOD / 4);
-            check_output("desc_ready", 12, desc_ready);
-            check_output("verd_valid", 12, verd_valid);
+            check_output("desc_ready", LANES, desc_ready);
+            check_output("verd_valid", LANES, verd_valid);
             check_output("seq_req_ready", 1, seq_req_ready);
             check_output("seq_rsp_valid", 1, seq_rsp_valid);
             check_output("s_axi_awready", 1, s_axi_awready);
@@ -133,8 +136,8 @@ module reset_x_tb;
             check_output("irq", 1, irq);
         end
 
-        $display("reset x: %0d cycles, %0d unknown output bits, unknown at power-up %0d",
-                 cycle, unknown_bits, power_up_unknown);
+        $display("reset x: %0d lanes, %0d cycles, %0d unknown output bits, unknown at power-up %0d",
+                 LANES, cycle, unknown_bits, power_up_unknown);
         $finish;
     end
 

@@ -1,6 +1,9 @@
 `timescale 1ns/1ps
 
+// LANES comes from the package bench_design, which scripts/scan_shift.py
+// writes from the width of desc_ready in the netlist under test.
 module scan_shift_tb;
+    import bench_design::LANES;
 
     localparam PERIOD = 40.0;
     localparam DEPTH = 8192;
@@ -10,12 +13,12 @@ module scan_shift_tb;
     reg [15:0] scan_in = 16'd0;
     wire [15:0] scan_out;
 
-    wire [11:0] desc_ready;
-    wire [11:0] verd_valid;
-    wire [11:0] verd_discard;
-    wire [35:0] verd_reason;
-    wire [59:0] verd_port;
-    wire [11:0] verd_tag;
+    wire [LANES-1:0] desc_ready;
+    wire [LANES-1:0] verd_valid;
+    wire [LANES-1:0] verd_discard;
+    wire [3*LANES-1:0] verd_reason;
+    wire [5*LANES-1:0] verd_port;
+    wire [LANES-1:0] verd_tag;
     wire seq_req_ready;
     wire seq_rsp_valid;
     wire [7:0] seq_rsp_stream;
@@ -45,9 +48,9 @@ module scan_shift_tb;
         .rst_n(1'b1),
         .csr_rst_n(1'b1),
         .csr_phase(csr_phase),
-        .desc_valid(12'd0),
+        .desc_valid({LANES{1'b0}}),
         .desc_ready(desc_ready),
-        .desc_data(384'd0),
+        .desc_data({32*LANES{1'b0}}),
         .verd_valid(verd_valid),
         .verd_discard(verd_discard),
         .verd_reason(verd_reason),
