@@ -21,14 +21,14 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 VERIFY_LAYOUT = $(PIN) laypnr -threads $(VERIFY_THREADS) -no_splash -exit
 SIMULATE = $(PIN) poppy sim --threads $(VERIFY_THREADS) -nospecify
 
-# netlist for RESET_X_NETLIST, such as build/frer/synth/frer.v; the RTL if empty
-RESET_X_NETLIST ?=
-
-.PHONY: verify verify-negative verify-netlists scan-shift scan-shift-negative reset-x reset-x-negative
+.PHONY: verify verify-negative verify-netlists scan-shift scan-shift-negative reset-x reset-x-negative \
+    reset-x-netlist reset-x-netlist-negative
 
 # every check runs, and any failure fails the target
+VERIFY_CHECKS := scan-shift reset-x reset-x-netlist
+VERIFY_NEGATIVE := scan-shift-negative reset-x-negative reset-x-netlist-negative
 verify verify-negative:
-	@status=0; for check in $(if $(filter verify,$@),scan-shift reset-x,scan-shift-negative reset-x-negative); do \
+	@status=0; for check in $(if $(filter verify,$@),$(VERIFY_CHECKS),$(VERIFY_NEGATIVE)); do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # netlists of the layout, with and without the scan outputs
@@ -58,18 +58,37 @@ scan-shift-negative: verify-netlists
 	done
 	@echo "scan shift: failed on both faults, as it must"
 
-# four-state run from power-up through both resets
+# four-state run from power-up through both resets, on the RTL (in
+# build/verify/reset) and on the full netlist of NETLIST_STAGE (in
+# build/verify/STAGE/reset)
 RESET_SIM = $(SIMULATE) --top reset_x_tb -f
 
 reset-x:
-	@RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) $(or $(RESET_X_NETLIST),$(RTL)) \
-	    --out $(VERIFY)/reset$(if $(RESET_X_NETLIST),_netlist)
+	@RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) $(RTL) --out $(VERIFY)/reset
 
-# the RTL with one reset taken out must fail
+reset-x-netlist: verify-netlists
+	@RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) $(NETLIST_DIR)/$(TOP).v \
+	    --out $(NETLIST_DIR)/reset
+
+# the RTL without the CSR block's write response reset, and the RTL without
+# the reset of the last lane's reorder head alone, must both fail
 reset-x-negative:
 	@rm -rf $(VERIFY)/reset_case
-	@python3 tests/cases/reset_drop.py rtl $(VERIFY)/reset_case/rtl
-	@if RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) \
-	    $(patsubst rtl/%,$(VERIFY)/reset_case/rtl/%,$(RTL)) --out $(VERIFY)/reset_case; then \
-	    echo "reset x: FAIL, the RTL without the reset passed"; exit 1; fi
-	@echo "reset x: failed on the RTL without the reset, as it must"
+	@for fault in csr last-lane; do \
+	    python3 tests/cases/reset_drop.py rtl $(VERIFY)/reset_case/$$fault/rtl $$fault || exit 1; \
+	    if RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) \
+	        $(patsubst rtl/%,$(VERIFY)/reset_case/$$fault/rtl/%,$(RTL)) --out $(VERIFY)/reset_case/$$fault; then \
+	        echo "reset x: FAIL, the RTL with the $$fault reset taken out passed"; exit 1; fi; \
+	done
+	@echo "reset x: failed on the RTL without either reset, as it must"
+
+# the netlist with the last lane's count of outstanding descriptors left
+# without reset must fail
+reset-x-netlist-negative: verify-netlists
+	@rm -rf $(NETLIST_DIR)/reset_case
+	@mkdir -p $(NETLIST_DIR)/reset_case
+	@python3 tests/cases/netlist_reset_drop.py $(NETLIST_DIR)/$(TOP).v $(NETLIST_DIR)/reset_case/$(TOP).v
+	@if RESET_SIM="$(RESET_SIM)" python3 scripts/reset_x.py $(CELL_MODELS) $(NETLIST_DIR)/reset_case/$(TOP).v \
+	    --out $(NETLIST_DIR)/reset_case; then \
+	    echo "reset x: FAIL, the $(NETLIST_STAGE) netlist without the last lane's reset passed"; exit 1; fi
+	@echo "reset x: failed on the $(NETLIST_STAGE) netlist without the last lane's reset, as it must"
