@@ -1,14 +1,17 @@
 Netlist checks
 ==============
 
-The placed layout holds 105,676 instances, with 23,523 scan flops in 16
-chains. Three checks read it, and the four-state check also reads the RTL and
-the synthesized netlist. ``make verify`` runs the equivalence check,
-``scan-shift`` and ``reset-x``, and each prints one PASS or FAIL line. A
+The equivalence and scan shift rows are of the placed layout recorded at
+commit 7b2d21c (105,676 instances, 23,523 scan flops in 16 chains); the
+four-state rows are of the RTL and release 1.2's two netlists, run at commit
+9c7d903 (``runs/reset-x.rst``).
+``make verify`` runs ``scan-shift``, ``reset-x`` (the RTL) and
+``reset-x-netlist`` (the netlist), and each prints one PASS or FAIL line. A
 missing input, a crash or a time-out is a failure. ``make verify-negative``
-runs each check on a faulty copy of its input, which it must reject.
-``NETLIST_STAGE`` names the layout stage whose database is read (``place``
-until routing exists). Every run uses 4 pinned threads.
+runs each check on faulty copies of its input, which it must reject.
+``NETLIST_STAGE`` names the layout stage whose database is read: CI and
+``make signoff`` run ``final`` and the last ECO round (``make verify-eco``).
+Every run uses 4 pinned threads.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +29,17 @@ until routing exists). Every run uses 4 pinned threads.
      - 16 chains of 1,470 or 1,471 flops, 4,445 cycles, no mismatch
      - 6 s
    * - four-state reset
-     - RTL
+     - RTL, 15 lanes
      - no unknown control output in 400 cycles
-     - 1 s
+     - 0 s
    * - four-state reset
-     - synthesized netlist
+     - base's final netlist (release 1.2), 15 lanes
      - no unknown control output in 400 cycles
-     - 1 s
+     - 2 s
    * - four-state reset
-     - placed netlist
+     - ECO round 3 netlist (release 1.2), 15 lanes
      - no unknown control output in 400 cycles
-     - 1 s
+     - 2 s
 
 Equivalence
 -----------
@@ -97,20 +100,32 @@ The run starts with every register unknown. ``rst_n`` is held low for 4
 ``test_mode`` and ``scan_en`` low. In each of the 400 cycles after the later
 release, ``desc_ready``, ``verd_valid``, ``seq_req_ready``, ``seq_rsp_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
-``s_axi_rvalid`` and ``irq`` must be 0 or 1. The run fails if these outputs are
+``s_axi_rvalid`` and ``irq`` must be 0 or 1, on every lane. The bench takes
+the lane count from the package that ``scripts/bench_lanes.py`` writes from
+the width of ``desc_ready`` in the design under test, and the run fails
+unless the bench reports that count. The run also fails if these outputs are
 already known before the resets, because the simulator then did not start
-unknown. ``RESET_X_NETLIST`` runs the bench on a netlist with the kit's cell
-models.
+unknown. The netlist runs with the kit's cell models.
 
-A copy of the RTL without the synchronous reset of the CSR block's write
-response flag failed::
+.. list-table::
+   :header-rows: 1
 
-    unknown s_axi_bvalid[0] = x in cycle 5 after reset
-    reset x: FAIL, 395 unknown control output bits in 400 cycles after reset
+   * - Faulty copy
+     - Result
+   * - RTL without the synchronous reset of the CSR block's write response
+       flag
+     - FAIL, 395 unknown bits, ``s_axi_bvalid`` from cycle 5
+   * - RTL without the reset of the last lane's reorder head
+     - FAIL, 800 unknown bits, ``desc_ready[14]`` and ``verd_valid[14]``
+   * - netlist of ``NETLIST_STAGE`` with the reset pins of the last lane's
+       six outstanding-count flops tied high
+     - FAIL, 400 unknown bits, ``desc_ready[14]`` (base and ECO round 3)
+
+The bench sends no traffic, so a missing reset that shows only under
+traffic passes; ``runs/reset-x.rst`` gives one such case.
 
 Not checked
 -----------
 
-The routed netlist is not yet checked, because routing does not exist. Capture
-mode, timing and hold are outside these checks, since the simulations have no
-delays.
+Capture mode, timing and hold are outside these checks, since the
+simulations have no delays.

@@ -43,9 +43,11 @@ empty build folder, ran:
    passed; record within 2% of ``runs/signoff.csv``).
 4. In the same checkout, the project's own checks that ``make signoff`` runs
    after the sign-off runs (``make verify NETLIST_STAGE=final``, ``make
-   verify-eco``, ``make clock-groups``): 40 s, exit 0: scan shift and four-state reset pass on both netlists
-   (every chain shifts 5330 cycles without a mismatch), and
-   ``clock_groups: all checks passed`` (macro lead 1.040 ns at slow).
+   verify-eco``, ``make clock-groups``): 40 s, exit 0: scan shift passes on
+   both netlists (every chain shifts 5330 cycles without a mismatch), the
+   four-state reset check passes on the RTL, which is all that rule ran, with
+   12 of the 15 lanes compared (``runs/reset-x.rst``), and ``clock_groups:
+   all checks passed`` (macro lead 1.040 ns at slow).
 
 So ``make signoff`` at ebba067 does not run to its end on this machine: the
 antenna check beside the ECO level's sign-off run takes the memory that the

@@ -32,9 +32,10 @@ process):
    both; 2466 s for the base and 2700 s for the B stepping), and the views
    and the project's checks: scan shift passes on both netlists (16 chains
    of 1765 to 1766 flops, every chain shifts 5330 cycles without a
-   mismatch), the four-state reset check passes on both, and
-   ``clock_groups: all checks passed`` (macro lead 0.955 ns at slow, 0.396
-   ns at fast).
+   mismatch), the four-state reset check passes on the RTL, which is all
+   that rule ran, with 12 of the 15 lanes compared (``runs/reset-x.rst``),
+   and ``clock_groups: all checks passed`` (macro lead 0.955 ns at slow,
+   0.396 ns at fast).
 3. The two release runs, one after the other::
 
        SIGNOFF PASS frer: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -153,9 +154,10 @@ process):
    after the other (``antenna_strict: PASS`` on both, 2778 s for the base and
    2729 s for the B stepping), and the views and the project's checks: scan
    shift passes on both netlists (every chain shifts 5330 cycles without a
-   mismatch), the four-state reset check passes on both, and
-   ``clock_groups: all checks passed`` (macro lead 0.960 ns at slow, 0.383 ns
-   at fast).
+   mismatch), the four-state reset check passes on the RTL, which is all
+   that rule ran, with 12 of the 15 lanes compared (``runs/reset-x.rst``),
+   and ``clock_groups: all checks passed`` (macro lead 0.960 ns at slow,
+   0.383 ns at fast).
 3. The two release runs, one after the other:
 
    * The base: ``SIGNOFF FAIL frer (not signed off): 29 passed; failed:

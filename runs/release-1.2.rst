@@ -180,9 +180,11 @@ else of the project ran from then on.
        fill_slack: B stepping, eco/round3, 6.154 ns, hold at fast with its fill: WNS +0.122 ns, TNS 0.000 ns, 0 ends failing, pass
 
 2. The stricter antenna check of both GDS (``antenna_strict: PASS``, 2114
-   and 2119 s), beside the views, the scan shift and four-state reset
-   checks of both netlists (PASS) and ``clock_groups: all checks passed``
-   (macro lead 0.955 ns at slow), until 21:36.
+   and 2119 s), beside the views, the scan shift check of both netlists
+   (PASS), the four-state reset check on the RTL, which is all that rule
+   ran, with 12 of the 15 lanes compared (PASS; both netlists passed it at
+   commit 9c7d903, ``runs/reset-x.rst``), and ``clock_groups: all checks
+   passed`` (macro lead 0.955 ns at slow), until 21:36.
 3. The two release runs, one after the other, each on its level's filled
    GDS with the density rules::
 

@@ -258,6 +258,11 @@ Closed:
   integration notes (`runs/release-1.1.rst`, `doc/integration.rst`).
 * Release 1.0.1's layouts: SIGNOFF PASS at both levels, the kit's extra DRC
   rules, the stricter antenna deck (`runs/release-1.0.1.rst`).
+* The four-state reset check on the RTL and on release 1.2's two netlists,
+  every one of the 15 lanes compared: no control output unknown in the 400
+  cycles after reset, and its failing cases rejected (commit 9c7d903,
+  `runs/reset-x.rst`). The release runs of 1.0.1, 1.1 and 1.2 ran it on the
+  RTL alone, with 12 of the 15 lanes compared.
 * The timing of the base agrees with sign-off to a picosecond
   (`runs/correlation.rst`); the repair on the global routes holds slews to
   0.6 ns, which mended the crossbar's slow wires (`runs/eco.rst`).
@@ -285,6 +290,9 @@ Open:
 * Activ stands at 35.44% of the die against the 35% minimum, with no Activ
   fill; the kit's Activ and GatPoly fill step was not run to its end (20.5
   GB after 7 minutes, stopped for memory), and the block draws none.
+* The four-state reset check sends no traffic, so a missing reset that
+  shows only under traffic passes it: the last lane's reorder head without
+  reset passed on the base's netlist (`runs/reset-x.rst`).
 * The pipeline Murphi model bounds its traffic to stay under five minutes
   (`doc/models.rst`).
 * Surviving mutants of the locked testbench: the release runs leave
@@ -301,7 +309,8 @@ reference model, the flow at full size through detailed routing and the GDS
 with the floorplan check and its failing case, the early sign-off on the
 placed layout and the slack gate, the ECO round with the checks of macro
 places, special wiring and changed instances and their failing cases, the
-clock-group check, the scan shift and four-state checks on both netlists,
+clock-group check, the scan shift check on both netlists and the
+four-state reset check on the RTL and both netlists (`runs/reset-x.rst`),
 sign-off's equivalence and RTL proofs for both levels (and the frozen check of
 the ECO level), the hand-off views of both databases, the failing cases
 of the fill scripts and of the power grouping, and the block's own metal
@@ -323,7 +332,8 @@ commit 9e1cf01, with nothing else running, passed all thirteen steps in 1 h
 (`make fill`) and times each with its fill drawn as grounded metal (`make
 fill-timing-check`), runs the
 stricter antenna check of both GDS beside the hand-off views and the
-project's own checks (scan shift, four-state reset, clock groups; macro
+project's own checks (scan shift on both netlists, four-state reset on the
+RTL and both netlists, clock groups; macro
 places, special wiring and changed instances run with the ECO), and then the
 whole sign-off of both levels, one after the other. In the clean checkout of
 release 1.2 it took 2 h 7 min: the rebuild of both databases, the ECO
