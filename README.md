@@ -326,7 +326,10 @@ passed 12 of the 13 steps in 1 h 23 min; the kernel stopped the sign-off
 process of the ECO level's equivalence step for memory, and that step,
 run again alone in the same checkout, passed (equiv, rtl and frozen). A run of `.ci/run` on a clean checkout of
 commit 9e1cf01, with nothing else running, passed all thirteen steps in 1 h
-4 min (the fill step 16 minutes).
+4 min (the fill step 16 minutes), and one on a clean checkout of commit
+c1468e2, with the four-state check on the RTL and both netlists, passed all
+thirteen in 1 h 38 min (the ECO step 34 minutes, the fill step 25, the two
+netlist steps 46 and 16 s).
 
 `make signoff` rebuilds both databases from committed files, fills both
 (`make fill`) and times each with its fill drawn as grounded metal (`make
